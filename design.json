@@ -72,6 +72,7 @@
       "+test=regport",
       "+test=bist",
       "+test=errors",
+      "+test=slots",
       "+test=workload"
     ]
   },

@@ -51,6 +51,7 @@
       "+test=regport",
       "+test=bist",
       "+test=errors",
+      "+test=slots",
       "+test=workload"
     ]
   },

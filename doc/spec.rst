@@ -926,6 +926,12 @@ errors         Opcodes 8 to 15 on hits and misses, fill errors, record parity
                stalled behind a write that fails, and a flush retry ahead of
                the walk's newer data. All slots failed, error-count
                saturation at 255, error records while isolated, tag parity.
+slots          In slice 0: a way left clean by a flush walk or by an
+               eviction is never written back again; sixteen failed flush
+               write-backs that hold every slot, each line then dirtied
+               again and evicted into its own failed slot under its AWID;
+               fill errors on alternate pending entries and then on all
+               four at once, with the merged operations answered.
 workload       Sustained hits rotating over slices (``hit_ops_per_kcycle``)
                and the peak phase (``peak_start_ns``, ``peak_end_ns``) for
                power.

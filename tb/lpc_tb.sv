@@ -2959,6 +2959,170 @@ module lpc_tb;
     final_check("errors");
   endtask
 
+  // RUN: SLOTS
+  // The cases stay in slice 0, because the slice's own sign-off mutates that instance alone.
+
+  // A way that a flush walk or an eviction left clean must never be written back again.
+  task automatic clean_way_cases();
+    logic [35:0] walked [$];
+    logic [35:0] evicted [$];
+    logic [35:0] line;
+    longint took;
+    int ticket;
+
+    // CLEANED BY THE WALK
+    for (int w = 0; w < WAYS; w++) begin
+      walked.push_back(fresh_line(0, 60));
+      ticket = send(OP_SET_FWD, rec_of(walked[w], w), random32());
+      wait_ticket(ticket);
+    end
+    run_flush("flush of four dirty ways", 0, 20000, took);
+    wait_memory_idle();
+    run_flush("second flush with every way clean", 0, 20000, took);
+    wait_memory_idle();
+    foreach (walked[w])
+      if (aw_count(walked[w]) != 1)
+        fail($sformatf("way %0d of a set, dirty before two flushes, was written back %0d times, expected once",
+                       w, aw_count(walked[w])));
+
+    // CLEANED BY AN EVICTION
+    // Hits in the way order 1, 0, 2, 3 make way 1 the pseudo-LRU victim, and a READ miss then takes that way
+    // clean. The flush must write the three dirty ways and not the line read into way 1.
+    for (int w = 0; w < WAYS; w++) begin
+      evicted.push_back(fresh_line(0, 61));
+      ticket = send(OP_SET_FWD, rec_of(evicted[w], w), random32());
+      wait_ticket(ticket);
+    end
+    foreach (evicted[i])
+      void'(send(OP_READ, rec_of(evicted[i == 0 ? 1 : (i == 1 ? 0 : i)], 0), '0));
+    wait_quiet();
+    line = fresh_line(0, 61);
+    ticket = send(OP_READ, rec_of(line, 3), '0);
+    wait_ticket(ticket);
+    wait_memory_idle();
+    if (aw_count(evicted[1]) != 1)
+      fail($sformatf("miss after hits in the way order 1, 0, 2, 3: way 1 written back %0d times, expected once",
+                     aw_count(evicted[1])));
+    run_flush("flush after a clean fill into way 1", 0, 20000, took);
+    wait_memory_idle();
+    if (aw_count(line) != 0)
+      fail($sformatf("line 0x%09h, read into a way that its eviction cleaned, was written back %0d times",
+                     line, aw_count(line)));
+    foreach (evicted[w])
+      if (aw_count(evicted[w]) != 1)
+        fail($sformatf("dirty way %0d written back %0d times by the eviction and the flush, expected once",
+                       w, aw_count(evicted[w])));
+  endtask
+
+  // Sixteen cached lines fail their flush write-backs and hold every slot. Each line is then dirtied again and
+  // evicted, and its newer data must reuse the line's own failed slot and AWID.
+  task automatic slot_reuse_cases();
+    logic [35:0] held [WB_SLOTS][WAYS];
+    logic [6:0]  first_id [WB_SLOTS];
+    logic [WB_SLOTS-1:0] slots_used;
+    logic [35:0] line;
+    logic [31:0] counts;
+    longint took;
+
+    // FOUR WAYS IN SIXTEEN SETS, DIRTY IN WAY 0
+    for (int w = 0; w < WAYS; w++) begin
+      for (int k = 0; k < WB_SLOTS; k++) begin
+        held[k][w] = fresh_line(0, 20 + k);
+        if (w == 0)
+          void'(send(OP_SET_FWD, rec_of(held[k][w], 1), random32()));
+        else
+          void'(send(OP_READ, rec_of(held[k][w], w), '0));
+      end
+      wait_quiet();
+    end
+
+    // THE FLUSH FAILS EVERY WRITE-BACK
+    reg_read(REG_WB_ERR_COUNT, counts);
+    for (int k = 0; k < WB_SLOTS; k++)
+      wr_error_count[held[k][0]] = 1;
+    run_flush("flush whose sixteen write-backs fail", 1, 40000, took);
+    wait_memory_idle();
+    reg_expect(REG_WB_ERR_COUNT, 32'h0000_00FF, counts + 32'(WB_SLOTS), "slice 0 error count after sixteen failed write-backs");
+    slots_used = '0;
+    for (int k = 0; k < WB_SLOTS; k++) begin
+      if (aw_count(held[k][0]) != 1)
+        fail($sformatf("flush wrote the dirty line 0x%09h %0d times, expected once", held[k][0], aw_count(held[k][0])));
+      first_id[k] = mem_last_awid[held[k][0]];
+      slots_used[first_id[k][3:0]] = 1'b1;
+    end
+    if (slots_used != '1)
+      fail($sformatf("the sixteen failed write-backs used the slots 0x%04h, expected every slot", slots_used));
+
+    // DIRTY AGAIN AND EVICTED
+    // Hits in the way order 0, 1, 2, 3 leave way 0 as the pseudo-LRU victim.
+    for (int k = 0; k < WB_SLOTS; k++) begin
+      void'(send(OP_SET_BWD, rec_of(held[k][0], 2), random32()));
+      for (int w = 1; w < WAYS; w++)
+        void'(send(OP_READ, rec_of(held[k][w], 0), '0));
+    end
+    wait_quiet();
+    for (int k = 0; k < WB_SLOTS; k++)
+      void'(send(OP_READ, rec_of(fresh_line(0, 20 + k), 0), '0));
+    wait_quiet();
+    wait_memory_idle();
+    for (int k = 0; k < WB_SLOTS; k++) begin
+      line = held[k][0];
+      if (aw_count(line) != 2 || mem_last_awid[line] != first_id[k])
+        fail($sformatf("line 0x%09h: %0d writes, last AWID 0x%02h, expected 2 writes with the newer data in failed slot 0x%02h",
+                       line, aw_count(line), mem_last_awid[line], first_id[k]));
+      check_line_in_dram(line, "after the eviction into its failed slot");
+    end
+    reg_expect(REG_WB_ERR_COUNT, 32'h0000_00FF, counts + 32'(WB_SLOTS), "slice 0 error count after the good write-backs");
+
+    // THE LINES MISS AGAIN WITH NO SLOT FAILED
+    for (int k = 0; k < WB_SLOTS; k++)
+      void'(send(OP_READ, rec_of(held[k][0], 2), '0));
+    wait_quiet();
+  endtask
+
+  // A fill error on every pending entry. Four misses with slow fills hold entries 0 to 3 at once, and the
+  // patterns fail alternate entries and then all of them.
+  task automatic fill_error_entries();
+    logic [35:0] lines [PENDING_ENTRIES];
+    logic [PENDING_ENTRIES-1:0] pattern;
+
+    for (int round = 0; round < 3; round++) begin
+      pattern = round == 0 ? 4'b0101 : (round == 1 ? 4'b1010 : 4'b1111);
+      rd_error_resp = round == 1 ? 2'b11 : 2'b10;
+      for (int e = 0; e < PENDING_ENTRIES; e++) begin
+        lines[e] = fresh_line(0, 80 + 4 * round + e);
+        rd_extra_delay[lines[e]] = 60;
+        if (pattern[e]) begin
+          rd_error_count[lines[e]] = 1;
+          line_mode[lines[e]] = LINE_MEMERR;
+        end
+        void'(send(OP_SET_FWD, rec_of(lines[e], 1), random32()));
+        void'(send(OP_READ, rec_of(lines[e], 3), '0));
+      end
+      wait_quiet();
+      for (int e = 0; e < PENDING_ENTRIES; e++) begin
+        if (mem_read_count[lines[e]] != 1)
+          fail($sformatf("line 0x%09h read %0d times, expected once for its miss and the merged operation",
+                         lines[e], mem_read_count[lines[e]]));
+        line_mode.delete(lines[e]);
+        rd_extra_delay.delete(lines[e]);
+        void'(send(OP_READ, rec_of(lines[e], 1), '0));
+        void'(send(OP_SET_BWD, rec_of(lines[e], 0), random32()));
+      end
+      wait_quiet();
+    end
+    rd_error_resp = 2'b10;
+  endtask
+
+  task automatic run_slots();
+    watchdog_cycles = 200000;
+    start_up();
+    clean_way_cases();
+    slot_reuse_cases();
+    fill_error_entries();
+    final_check("slots");
+  endtask
+
   // RUN: WORKLOAD
   task automatic run_workload();
     logic [35:0] lines [$];
@@ -3022,7 +3186,7 @@ module lpc_tb;
     tag_word = random32();
     tag_base = {tag_word[25:16], 16'h0};
     $display("bench seed %0d, clk period %0.3f ns", seed, period_ns);
-    if (!(test_name inside {"hits", "misses", "stalls", "flush", "rail", "resets", "reset_min", "regport", "bist", "errors", "workload"})) begin
+    if (!(test_name inside {"hits", "misses", "stalls", "flush", "rail", "resets", "reset_min", "regport", "bist", "errors", "slots", "workload"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_done = 1'b1;
     end
@@ -3051,6 +3215,7 @@ module lpc_tb;
   initial begin #0; if (test_name == "regport") begin run_regport(); run_done = 1'b1; end end
   initial begin #0; if (test_name == "bist") begin run_bist(); run_done = 1'b1; end end
   initial begin #0; if (test_name == "errors") begin run_errors(); run_done = 1'b1; end end
+  initial begin #0; if (test_name == "slots") begin run_slots(); run_done = 1'b1; end end
   initial begin #0; if (test_name == "workload") begin run_workload(); run_done = 1'b1; end end
 
 endmodule

@@ -117,10 +117,12 @@ puts "ECO $changed cells changed, $stale routed nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
 
 # INCREMENTAL ROUTE
+# The last pass is the route stage's (top_drt.tcl).
+set drt_end_iter 24
 # Should the router still find a pin without access, the wires of every net on that pin's cell go as well
 # and it runs again.
 for {set round 1} {1} {incr round} {
-  if {![catch {tee -variable output [list detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1]} message]} break
+  if {![catch {tee -variable output [list detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $drt_end_iter -verbose 1]} message]} break
   if {$round == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { error $message }
   set inst [$block findInst [file dirname $pin]]
   puts "ECO $pin has no access, its cell's nets route again"
