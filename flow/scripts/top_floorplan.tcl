@@ -125,13 +125,31 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # PINS
 # Spread a list of pins evenly along one edge, on the tracks of the given layer.
+# An M4 pin on the west or east edge keeps off the rails' rows: the grid's M2-M5 via stacks put an M4
+# pad on every rail under the first M5 straps, 0.03 um from the pin's end, and the router found no way
+# out of a pin on a rail's track (shorts to VDD on M4 at x = 0.52 um in the first detailed route).
 proc place_edge {pins side layer from to} {
   set tracks {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}}
   lassign [dict get $tracks $layer] offset track width
   set pitch [expr {($to - $from) / [llength $pins]}]
   set position [expr {$from + $pitch / 2.0}]
+  set clear_rails [expr {$layer eq "M4" && $side in {west east}}]
+  set used {}
   foreach pin $pins {
     set coordinate [expr {$offset + round(($position - $offset) / $track) * $track}]
+    if {$clear_rails} {
+      # Nearest free track whose centre lies at least 0.07 um from a rail (0.27 um row pitch).
+      foreach step {0 1 -1 2 -2 3 -3} {
+        set candidate [expr {$coordinate + $step * $track}]
+        set rail [expr {round($candidate / 0.27) * 0.27}]
+        if {abs($candidate - $rail) >= 0.07 && [format %.3f $candidate] ni $used} break
+      }
+      if {abs($candidate - $rail) < 0.07 || [format %.3f $candidate] in $used} {
+        error "no free M4 track beside the rails for $pin near $coordinate"
+      }
+      set coordinate $candidate
+      lappend used [format %.3f $coordinate]
+    }
     switch $side {
       west  { set location [list 0 $coordinate]; set size [list 0.48 $width] }
       east  { set location [list $::die_width $coordinate]; set size [list 0.48 $width] }
