@@ -125,13 +125,13 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/drt
 	$(call top_stage,top_drt,5_route)
 
 $(TOP_DIR)/stamps/fill: top-force | $(TOP_DIR)/5_route.odb
-	$(call top_stamp,$(TOP_DIR)/5_route.odb $(TOP_SCRIPTS)/top_fill.tcl $(TOP_REPORTS))
+	$(call top_stamp,$(TOP_DIR)/5_route.odb $(TOP_SCRIPTS)/top_fill.tcl $(TOP_SCRIPTS)/top_fill_cells.tcl $(TOP_REPORTS))
 $(TOP_DIR)/6_fill.odb: $(TOP_DIR)/stamps/fill
 	$(call top_stage,top_fill,6_fill)
 
 # The ECO mends what timing misses on the routed and extracted layout, and writes the final database.
 $(TOP_DIR)/stamps/eco: top-force | $(TOP_DIR)/6_fill.odb
-	$(call top_stamp,$(TOP_DIR)/6_fill.odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_REPORTS))
+	$(call top_stamp,$(TOP_DIR)/6_fill.odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_fill_cells.tcl $(TOP_REPORTS))
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/eco
 	$(call top_stage,top_eco,final)
 
@@ -139,7 +139,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/eco
 # Netlist, DEF and SPEF per corner from the final database, then the GDS merged with the slice's own
 # GDS. The regfiles and the SRAMs inside the slice have no layout in the kit, so their cells stay empty.
 $(TOP_DIR)/stamps/views: top-force | $(TOP_DIR)/final.odb
-	$(call top_stamp,$(TOP_DIR)/final.odb $(TOP_SCRIPTS)/top_views.tcl $(TOP_COMMON))
+	$(call top_stamp,$(TOP_DIR)/final.odb $(TOP_SCRIPTS)/top_views.tcl $(TOP_SCRIPTS)/top_fill_cells.tcl $(TOP_COMMON))
 $(TOP_DIR)/final.def: $(TOP_DIR)/stamps/views
 	$(call top_stage,top_views,views)
 

@@ -1,6 +1,7 @@
 source $::env(FLOW_SCRIPTS)/top_setup.tcl
 source $::env(FLOW_SCRIPTS)/top_clocks.tcl
 load_stage $build/6_fill.odb 1
+source $::env(FLOW_SCRIPTS)/top_fill_cells.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}

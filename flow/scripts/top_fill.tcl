@@ -1,5 +1,6 @@
 source $::env(FLOW_SCRIPTS)/top_setup.tcl
 load_stage $build/5_route.odb 1
+source $::env(FLOW_SCRIPTS)/top_fill_cells.tcl
 
 # FILLER CELLS
 filler_placement $fill_cells
