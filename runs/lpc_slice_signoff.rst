@@ -74,3 +74,64 @@ stage read setup -26.7 ps and hold -2.4 ps, changed 536 cells and routed 1,673 n
 mostly M1 and M2 shapes of clock-gate nets against the VSS rails), while sign-off's routing and drc checks
 found none. Which of the two is right has not been settled. The stage times also show that the ECO's full
 detailed route costs more than the first route, so the next round repairs with more margin before routing.
+
+Second run: rebuilt from an empty build with the array-mapping synthesis
+--------------------------------------------------------------------------
+
+A clean clone of commit 3f1d847, with an empty build folder, ran ``make slice-layout`` (flow scripts of that
+commit, 8 threads, 9,709 s in all). The clone was then brought to commit bbff15b, which changes no slice
+flow file, and ran ``signoff run signoff/lpc_slice.toml --record`` (572 s) on that build (``final.odb``
+sha256 ``404bb49a...``)::
+
+    SIGNOFF FAIL lpc_slice (not signed off): 23 passed; failed: rtl, ir, slack, electrical, goals, record;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+``rtl`` and ``record`` failed only on their stale pending rows (the run wrote 17 figures to
+``runs/signoff.csv``); ``rtl``, ``equiv``, ``mutants`` (27 of 30 and 14 of 20), ``drc``, ``lvs``,
+``routing`` and ``gatesim`` pass. The new misses are in ``signoff/pending``:
+
+::
+
+    fail setup/func/SS: -0.007744 ns (at least 0), u_pipe/pt_push_fields[32]$_DFFE_PP_/QN to u_pipe/rsp_data[20]$_SDFFCE_PP0P_/D; 3 of 17373 endpoints miss, by 0.01664 ns in all
+    fail slew/func/SS: 3 pins over; worst u_pipe/place6553/A 0.3323 ns (at most 0.32), u_pipe/_10542_/B 0.3304 ns (at most 0.32)
+    fail drop/VSS: 0.634 % (at most 0.6), 4.44 mV at clkload8 (26.784, 42.66)
+    fail die_width_um: 175.5 (at most 175.39)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (6098474 scripts)
+     - second run (3f1d847 scripts, clean build)
+   * - setup slack, func, SS / TT / FF
+     - +12.4 / +176.8 / +250.9 ps
+     - -7.7 / +142.4 / +216.4 ps
+   * - hold slack, func and shift, SS / TT / FF
+     - +27.0 / +16.5 / +8.1 ps
+     - +27.5 / +15.7 / +1.4 ps
+   * - clock latency (SS), skew, port skew, clock slew (TT)
+     - 341.9, 50.8, 28.2, 22.9 ps
+     - 353.5, 104.5, 55.8 (bar 58.8), 23.3 ps
+   * - synthesized cells, placed cells, cell area
+     - 37,535, 41,640, 5,626 um2
+     - 37,375, 42,320, 5,695 um2
+   * - die
+     - 175.392 x 126.360 um
+     - 175.500 x 126.360 um
+   * - DRC, LVS, router violations
+     - 0 (47 of 234 windows), pass, 0
+     - 0 (47 of 234 windows), pass, 0
+   * - static IR, VDD / VSS (limit 0.6%)
+     - 0.46% / 0.48%
+     - 0.51% / 0.63%
+   * - power at TT on the workload run
+     - 39.8 mW
+     - 39.9 mW (SRAMs 28.7 mW, estimate)
+
+Flow stages of the second build: global route repaired setup to -0.2 ps and hold to +9.8 ps; detailed route
+ended with 0 violations in 5,104 s; on the extracted routes the ECO read setup -72.6 ps, hold +5.4 ps and
+12 slew violations, changed 163 cells, routed 935 nets again and ended with 0 router violations in
+3,454 s; the final stage read setup -7.7 ps and hold +1.4 ps. Global route's estimate was 72 ps short of the
+extracted slack here, against 30 ps in the first build, and the ECO did not recover all of it. The next
+slice round repairs at global route with a setup margin of that size and with slew margin, and takes the
+die outline of the RTL freeze as fixed numbers instead of deriving it from the synthesized area.
