@@ -151,7 +151,8 @@ TOP_LEFS   := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
               $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
               $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TOP_SLICE_VIEWS)/lpc_slice.lef
 
-# KLayout reads the LEF paths in the technology file relative to the DEF's folder.
+# KLayout reads the LEF paths in the technology file relative to the DEF's folder, and takes the format from
+# the output's suffix, so the new file ends in .gds.
 $(TOP_DIR)/stamps/gds: top-force | $(TOP_DIR)/final.def
 	$(call top_stamp,$(TOP_DIR)/final.def $(TOP_GDS_IN) $(TOP_LEFS))
 $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds
@@ -159,12 +160,12 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(TOP_DIR)/klayout.lyt --reference-dir $(TOP_DIR) --lef-files $(TOP_LEFS)
 	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=lpc_top -rd in_def=$(TOP_DIR)/final.def \
-	  -rd in_files="$(TOP_GDS_IN)" -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(TOP_DIR)/klayout.lyt \
+	  -rd in_files="$(TOP_GDS_IN)" -rd seal_file="" -rd out_file=$(TOP_DIR)/final.new.gds -rd tech_file=$(TOP_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/gds.log; echo "top: GDS failed"; exit 1; }
 	@if grep -q 'WARN.*via\|ERROR' $(TOP_DIR)/logs/gds.log; then grep 'WARN.*via\|ERROR' $(TOP_DIR)/logs/gds.log | head; \
 	  echo "top: GDS written with errors"; exit 1; fi
-	@mv $@.new $@
+	@mv $(TOP_DIR)/final.new.gds $@
 	@grep 'ignored. Matches GDS_ALLOW_EMPTY' $(TOP_DIR)/logs/gds.log | sed 's/^/top: /'
 
 doc/images/lpc_top_routed.png: $(TOP_DIR)/final.def
