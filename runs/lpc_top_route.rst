@@ -127,6 +127,64 @@ fill, the ECO, the final views and the GDS merge had not run when this record wa
 violation count, the routed timing and the ECO's behaviour (its slew repair of the link runs and the
 retry on DRT-1231) are not yet known.
 
+Detailed route to pass 24, fill and the ECO
+-------------------------------------------
+
+A second ``make top-final`` (commit 5a07a08, the same stages up to global routing, whose database it
+reused) ran the detailed route with its last pass set to 24. It repeated the first run's counts exactly
+(19,856 after pass 0, 4,132 after pass 1, 121 after pass 20) and ended in 6,695 s::
+
+    [INFO DRT-0199]   Number of violations = 103.
+    ROUTE 0 nets with two or more pins and no wire
+    STAGE 5_route setup WNS -157.0 ps TNS -5460.3 ps, hold WNS -20.9 ps TNS -514.4 ps
+
+Of the 91 markers in the router's last report, 57 lie where top nets meet a slice's obstruction at its
+pin edges (x = 12.0 to 12.35 um and 187.2 to 187.4 um), mostly M6 shorts and end-of-line keep-outs, and
+the via stacks that the router dropped just inside a slice's edge. The slice's abstract is written with
+``-bloat_occupied_layers``, so M1 to M6 are one obstruction over the whole slice, pins included, and its
+M6 pins are 0.069 um long; an exact abstract of the routed slice shows the slice's own wires in the first
+0.2 um along that edge, so such vias can be real shorts. The seven shorts to VDD on M4 at x = 0.52 um
+that the earlier passes showed (die-edge pins on a rail's track, boxed in by the grid's M2-M5 via stacks
+under the first M5 strap) were gone by pass 24; the floorplan of commit 8ded336 keeps those pins off the
+rails' rows in any case, and that floorplan was not yet used in this build.
+
+Setup fell from +1.4 ps at global route to -157.0 ps on the extracted route. The worst paths are the
+``reg_clk`` to ``clk`` crossing into ``u_reg_port.read_hold`` under its ``set_max_delay`` of 1,176 ps: an
+AND3x1 drove 19.5 fF at global route and 28.8 fF after routing (slew 305 ps, then 459 ps). Next come
+``u_slice0`` to ``u_axi.wq_entry`` paths at -78 ps.
+
+Fill stopped with ``[ERROR DPL-0050] No fillers found for RVTN``: the top's filler list had only LVT
+fillers. Commit bbff15b adds the RVT ones for the fill, ECO and views stages.
+
+The ECO stage then read 711 slew violations on the extracted route, inserted 283 buffers against 385 of
+them, resized 31 cells for setup (repair ending at +0.4 ps on its estimate) and inserted 421 hold buffers
+(hold -20.9 to +10.0 ps); 775 cells changed and 3,303 routed nets lost their wires. Its detailed route
+swept the whole die again (20,320 violations after pass 0, 2,506 after pass 1, 18 and 17 minutes) and then
+stopped at pass 2 on a pin without access point::
+
+    [ERROR DRT-1231] Pin u_axi.wq_entry\[6\]\[158\]$_DFFE_PP_/SE does not have access point
+
+The stage drops that cell's wires and routes again from pass 0; the second retry met the same error on
+``u_rsp_arb.entry0[56]/SI``. The third and last retry was killed by the kernel's out-of-memory killer
+60% into its second pass (``Out of memory: Killed process ... (openroad.bin) ... anon-rss:23566576kB``),
+after 7,824 s of the stage, while the top's sign-off run, flat timing and the netlist simulations of
+`lpc_top_signoff <lpc_top_signoff.rst>`__ ran beside it on the same 47 GB machine. That is a fault of how
+the runs were packed, not of the stage; the stage has therefore not yet shown whether it converges.
+Each retry costs about 40 minutes, so the ECO as written takes longer than the first route. Its next form
+should keep the repair small (margins before routing) and find cells without pin access before the route
+starts.
+
+Sign-off baseline on the routed top before the ECO
+--------------------------------------------------
+
+So that every top check has a figure while the ECO runs, the filled database before the ECO
+(``6_fill.odb``) was taken as ``final.odb`` in a separate work tree at commit d7cd851 and went through the
+committed views and GDS stages (``make -o build/lpc_top/final.odb build/lpc_top/final.gds``). The GDS merge
+first failed (``Cannot determine format from filename in Layout.write``, output named ``final.gds.new``);
+commit fe0e27d is the fix. The picture ``doc/images/lpc_top_routed.png`` is of this database. The slice views
+and GDS in it are those of the slice's first sign-off build. The sign-off run on it is in
+`lpc_top_signoff <lpc_top_signoff.rst>`__.
+
 Not checked
 -----------
 

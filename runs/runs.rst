@@ -129,6 +129,26 @@ before routing. Area is the placed instance area, macros included.
      - not run
      - not recorded
      - `lpc_top_route <lpc_top_route.rst>`__
+   * - lpc_slice, rebuilt from an empty build with the array-mapping synthesis; sign-off with --record
+     - flow scripts of 3f1d847, sign-off at bbff15b
+     - GDS and views
+     - -7.7 (sign-off, SS)
+     - -16.6
+     - +1.4 ps (sign-off, FF)
+     - 0
+     - 0 (sign-off deck)
+     - 12,822 (flow)
+     - `lpc_slice_signoff <lpc_slice_signoff.rst>`__
+   * - lpc_top, detailed route to pass 24, fill, views and GDS before the ECO; whole sign-off run
+     - 5a07a08 to detailed route, views and GDS at d7cd851
+     - GDS (before ECO)
+     - -157.0 (sign-off, SS)
+     - -5,460.3 (flow)
+     - -3.8 ps (sign-off, FF)
+     - 0
+     - 40 (sign-off deck), 108 router violations
+     - 4,894 cells without macros (sign-off)
+     - `lpc_top_route <lpc_top_route.rst>`__, `lpc_top_signoff <lpc_top_signoff.rst>`__
 
 Bench
 -----
@@ -142,5 +162,9 @@ The mutant runs are in `lpc_top_mutants <lpc_top_mutants.rst>`__: 21 of 30 caugh
 at 3ba4bab after six directed checks were added, 28 of 30 and 19 of 20 at 347e525 with the synchronous-reset
 RTL and the reset-gate checks. Coverage at 347e525 (``--only lock,design,bench,coverage``): 100% of 1,344
 lines and of 616 branches, with one exclusion (the sequencer's unreachable default arm).
+
+At 5a07a08 the bench has twelve runs (``slots`` added for the slice-level mutants,
+`lpc_slice_mutants <lpc_slice_mutants.rst>`__); the top's function set passed there (bench 16 of 16 items,
+coverage, mutants 28 of 30 and 19 of 20).
 
 The RTL freeze and the die outline are in `rtl_freeze <rtl_freeze.rst>`__.

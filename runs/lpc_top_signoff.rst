@@ -1,0 +1,145 @@
+Top sign-off run on the routed layout before the ECO
+====================================================
+
+What was judged
+---------------
+
+The top's ECO stage had not finished (``runs/lpc_top_route.rst``), so the first whole sign-off run of the
+top judged the routed and filled database before the ECO. In a separate work tree at commit d7cd851,
+``6_fill.odb`` of ``make top-final`` (stages to detailed route at commit 5a07a08, 103 router violations after
+pass 24) was taken as ``final.odb``, and the committed stages wrote the netlist, DEF, SPEF and GDS
+(``make -o build/lpc_top/final.odb build/lpc_top/final.gds``, with the GDS fix of fe0e27d). The slice
+views, netlist and GDS in it are those of the slice's first sign-off build (flow scripts of 6098474), for
+which the top was placed and its tree balanced; the slice rebuilt this session was not used at the top.
+The floorplan of that build is the one before 8ded336 (die-edge pins on the rails' tracks).
+
+``signoff run signoff/lpc_top.toml --out build/signoff/lpc_top -D slice_views=build/lpc_slice/views``
+took 1,769 s::
+
+    SIGNOFF FAIL lpc_top (not signed off): 19 passed; failed: structure, crossings, routing, ir, drc, lvs,
+    slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Passed: lock, size, design, equiv, bench, placement, coverage, gatesim, rtl, parasitics, grid, corners,
+mutants, power, macros, exceptions, constrained, sdc, goals. Every miss is a row of ``signoff/pending``.
+
+Misses, with the tool's lines
+-----------------------------
+
+::
+
+    fail constant_output: 52 constant outputs not listed under [[allow]] what = "constant_output": axi_araddr[0], axi_araddr[1], axi_araddr[2], axi_araddr[3], axi_arburst[0] and 47 more
+    fail unread_input: 28 unread inputs not listed under [[allow]] what = "unread_input": axi_rlast, reg_wdata[10], reg_wdata[11], reg_wdata[12], reg_wdata[13] and 23 more
+    fail unlisted/func: 431 crossings with no [[crossing]] entry: rail_good (asynchronous) to u_rail_seq.u_rail_good_sync.meta (clk), reg_rst_n (asynchronous) to u_reg_port.u_reg_rst_sync.rst_out_n (reg_clk), rst_n (asynchronous) to u_rst_sync.rst_out_n (clk) and 11 more.
+    fail slew/func/SS: 711 pins over; worst u_reg_port.u_reg_rst_sync.meta$_DFF_PN0_/D 22.15 ns (at most 0.32)
+    fail port_buffers: 54 ports meet logic with no buffer or pad between: axi_arready, coh_req_valid, coh_rsp_ready, reg_ack, reg_rst_n and 49 more
+    fail setup/func/SS: -0.15697 ns (at least 0), u_reg_port.xfer_addr[2]$_DFFE_PP_/QN to u_reg_port.read_hold[18]$_DFFE_PP_/D; 178 of 12580 endpoints miss, by 5.449 ns in all
+    fail hold/func/FF: -0.003781 ns (at least 0), u_axi.r_data[25]$_DFF_P_/QN to u_axi.u_fill_lo.u_macro/wdata_in[25]; 4 of 12577 endpoints miss, by 0.008002 ns in all
+    fail slew/func/TT: 80.23 ps (at most 60), u_axi.wq_entry[1][0]$_DFFE_PP_/CLK; 80 of 5670 pins over
+    fail shorts: 5 shorts: fill_data[117] to g_slice_edge[0].u_iso_bist_fail.in[6] to net3572 to net3573, g_slice_edge[2].u_iso_err_line.in[25] to g_slice_edge[2].u_iso_wb_data.in[26] to net9710, _00709_ to req_operand[85], g_slice_edge[2].u_iso_rsp_data.in[53] to req_line[107] to req_line[131], g_slice_edge[1].u_iso_rsp_data.in[16] to req_valid[1]
+    fail drop/VDD: 11.165 % (at most 1.8), 78.2 mV at u_axi.u_fill_lo.u_macro (203.548, 289.104)
+    fail drop/VSS: 3.7677 % (at most 1.8), 26.4 mV at u_axi.u_fill_lo.u_macro (203.548, 288.72)
+    fail rule/M4.S.2: 34 of 'Min. horizontal spacing between M4 : 40nm' at (0.48, 289.45) in lpc_top, (0.52, 289.45) in lpc_top, (0.52, 267.85) in lpc_top and 31 more; stock blocks have none
+    fail rule/M7.S.1: 6 of 'Min. horizontal spacing between M7 : 32nm' at (187.20, 218.90) in lpc_top, (187.20, 218.90) in lpc_top, (187.20, 218.90) in lpc_top and 3 more; stock blocks have none
+    fail shorts: 12 shorts: _00709_ to req_operand[85] on M4 at 11.944 409.068 um, g_slice_edge[1].u_iso_rsp_data.in[16] to req_valid[1] on M6 at 11.909 241.040 um, ...
+    fail lpc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    error run: runs/signoff.csv has no row for lpc_top: run once with --record, and commit it
+
+The routing check listed M6 shorts, end-of-line and spacing markers and M2 to M5 shorts at x = 11.9 to
+12.35 um and 187.2 to 187.4 um, the slices' west and east pin edges, and M7 spacing to VSS at the east edge.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - -157.0 / +123.9 / +176.1 ps
+   * - hold slack, func, SS / TT / FF
+     - +11.5 / +3.3 / -3.8 ps
+   * - setup slack, shift, SS
+     - +1,029.3 ps
+   * - clock latency (SS), skew, port skew, clock slew (TT)
+     - 629.0 ps, 111.9 ps, 48.2 ps, 80.2 ps
+   * - placed cells, cell area without macros, utilization
+     - 34,433, 4,894 um2, 71.6%
+   * - router violations (sign-off's count), DRC violations (deck on 273 of 1,364 windows)
+     - 108, 40 (153,239 markers in 17 rules that stock blocks break too, not judged)
+   * - static IR, VDD / VSS / VDD_PC (limit 1.8%)
+     - 11.2% / 3.8% / 0% (0 mV at ``u_slice3``; why VDD_PC reads no drop was not looked into)
+   * - power at TT on the workload run
+     - 39.8 mW, of which the regfiles 22.4 mW (estimate)
+
+Readings
+--------
+
+- The shorts at the slices' edges are the router's unfinished work: the abstract of the slice is one M1 to
+  M6 obstruction with 0.069 um M6 pins at its edge, and the router dropped vias just inside it. LVS finds
+  five of them to be real shorts in the merged GDS.
+- The M4.S.2 markers at x = 0.48 to 0.52 um are the die-edge pins on the rails' tracks; the floorplan of
+  commit 8ded336 keeps them off, and was not yet in this build.
+- The 22 ns slew is on the ``reg_rst_n`` net, which the flow leaves without a port buffer; 54 ports meet
+  logic directly. The top flow has no ``buffer_ports`` step yet.
+- The IR drop is worst at the regfile ``u_axi.u_fill_lo``, which the regfile macro grid joins from its M4
+  rails to the M5 straps only.
+- ``levels`` fails because the slice's own run of this GDS was in another folder; ``make signoff`` runs both
+  levels into one folder. ``record`` has no top row, since this is not the committed final database.
+
+Project scripts on the same layout
+----------------------------------
+
+In the same work tree, on the same netlists and databases (slice: first sign-off build):
+
+- ``make scan-sim``: 29 chains, lengths 49 to 1,403, patterns ones, random and four-state, 0 failed, PASS
+  (349 s).
+- ``make bist-sim``: PASS (compile 20 s, simulation 306 s).
+- ``make rail-off-sim``: ``0 cycles with unknown always-on state (0 bits), 0 with unknown ports, 0 link
+  errors``, NETSIM PASS (714 s).
+- ``make clamp-check``: 1,348 clamps, each slice 337 outputs with 337 clamps, 0 unclamped, 0 in series;
+  every cell on its rail; PASS. ``make clamp-check-case`` failed on its bad case as it should.
+- ``make cell-check``: SLVT share 0%, 10 channels, widest 11.99 um; PASS. ``make cell-check-case`` failed on
+  its bad case as it should.
+- ``make reset-sim`` (RTL and the synthesized top): PASS.
+
+Flat timing
+-----------
+
+``make flat-timing SIGNOFF_SLICE=...`` in the same work tree, with the top's sign-off folder of this run
+and the slice's first sign-off folder (both netlists, each slice copy's SPEF by path; 201,029 leaf cells;
+374 s for the four runs). Every run failed, and the target failed with them::
+
+    func SS:  setup worst -157.0 ps, total -11280.3 ps; hold worst 21.9 ps        FAIL: setup slack -157.0 ps
+    func FF:  setup worst 180.5 ps;  hold worst -3.8 ps, total -7.8 ps             FAIL: hold slack -3.8 ps
+    shift SS: setup worst 1029.3 ps; hold worst -36.2 ps, total -393.2 ps          FAIL: hold slack -36.2 ps
+    shift FF: setup worst 1087.1 ps; hold worst -20.9 ps, total -557.4 ps          FAIL: hold slack -20.9 ps
+
+Each run reported ``parasitics: 0 drivers without, 0 partly without, 2054 without loads``. The func
+figures equal the top's own sign-off run. The shift misses are new: they are the paths from the top's
+``scan_in`` ports through the top into each slice's first scan flop, which the top's run, timing the slice
+through its Liberty view, passed (hold +11.5 ps at SS)::
+
+    min_delay/hold group slice_clk0
+    u_slice0/req_line_q[11]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  779.5  743.3  -36.2 (VIOLATED)
+    u_slice0/req_line_q[13]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  780.5  748.1  -32.5 (VIOLATED)
+    u_slice0/req_fields_q[19]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  785.9  755.5  -30.4 (VIOLATED)
+
+So the slice's view hides about 50 ps of hold on its scan inputs in shift mode; the next round repairs
+those paths at the top with flat timing as the judge, or gives the slice's scan inputs hold margin inside.
+
+IR maps
+-------
+
+``make ir-maps`` drew the five maps in ``doc/images`` from the voltage files of the two sign-off runs (the
+slice's is its first build)::
+
+    lpc_top VDD: 1291998 points, worst 78.16 mV (11.17%) at u_axi.u_fill_lo.u_macro (203.5, 289.1) um, colours 0 to 12.6 mV
+    lpc_top VDD_PC with slices: 1242512 points, 4 block copies pasted, worst 3.25 mV (0.46%) at u_slice0/clkbuf_sram_0 (39.0, 159.6) um, colours 0 to 16.8 mV
+    lpc_top VSS with slices: 2534510 points, 4 block copies pasted, worst 26.37 mV (3.77%) at u_axi.u_fill_lo.u_macro (203.5, 288.7) um, colours 0 to 16.8 mV
+    lpc_slice VDD: 310628 points, worst 3.25 mV (0.46%) at clkbuf_sram_0 (27.0, 125.0) um
+    lpc_slice VSS: 310628 points, worst 3.38 mV (0.48%) at clkbuf_sram_0 (27.0, 124.7) um
+
+On the top's VDD map nearly the whole always-on area is over the 1.8% scale, not only the regfile; only the
+north strip reads below it. The VDD_PC map shows the slices' own drop and no drop from the top (the top's
+VDD_PC check read 0 mV), which was not looked into.

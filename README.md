@@ -12,51 +12,60 @@ sequencer, register port, BIST control and a 288-bit two-stage link pass-through
 
 `lpc_slice` after detailed routing, ECO and fill (supply straps hidden), from the build whose sign-off run is
 recorded in `runs/lpc_slice_signoff.rst`: four data SRAMs and four tag SRAMs along the north edge, logic
-below, request pins west and memory pins east. The placed top with its column of four slices is in
-`doc/images/lpc_top_placed.png`.
+below, request pins west and memory pins east. That picture is of the slice's first sign-off build.
+
+![lpc_top routed](doc/images/lpc_top_routed.png)
+
+`lpc_top` after detailed routing and fill, before its ECO (`runs/lpc_top_route.rst`): the column of four
+slices with the link bus on M7 over them, the four regfiles in the east strip, and the west and east strips
+of top logic under the filler cells. The placed top is in `doc/images/lpc_top_placed.png`.
 
 ## Targets and results
 
 Each figure names its run. The SRAM and regfile models are typical-only (derated by 10%), so every timing
-figure is an estimate. The slice's figures come from the first whole `signoff run` of the slice, on a build
-made with the flow scripts of commit 6098474 (`runs/lpc_slice_signoff.rst`); the top's layout figures come
-from `make top-final` at commit 5bb7438, which had reached detailed routing when these figures were taken.
-Nothing is signed off yet.
+figure is an estimate. Slice figures come from the slice rebuilt from an empty build with the flow scripts
+of commit 3f1d847 and signed off at commit bbff15b with `--record` (`runs/lpc_slice_signoff.rst`, second
+run). Top figures come from the top routed by `make top-final` (stages to detailed route at commit 5a07a08,
+with the slice views of the slice's first sign-off build) and taken, before its ECO, through the committed
+views and GDS stages and a whole `signoff run` at commit d7cd851 (`runs/lpc_top_signoff.rst`). Nothing is
+signed off yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit latency, one hit without contention | at most 9 cycles | 8 | bench run hits, `make function` |
 | hit throughput, sustained stream over the slices | at least 1,000 per 1,000 cycles | 1,000 | bench run workload, `make function` |
-| bench runs (11, from the specification) | all pass | 11 of 11 | `make function` |
-| mutants, top level | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make function` |
-| mutants, slice level | 85% of 30, 70% of 20 in control | 24 of 30 (miss), 70% | slice sign-off run |
+| bench runs (12, from the specification) | all pass | 12 of 12 | `make function` at 5a07a08 |
+| mutants, top level | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make function` at 5a07a08 |
+| mutants, slice level | 85% of 30, 70% of 20 in control | 27 of 30, 14 of 20 | slice sign-off run, `runs/lpc_slice_mutants.rst` |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) at both levels | `make function`, slice sign-off run |
-| slice setup slack, func, SS / TT / FF | at least 0 | +12.4 / +176.8 / +250.9 ps | slice sign-off run |
-| slice hold slack, func and shift, SS / TT / FF | at least 0 | +27.0 / +16.5 / +8.1 ps | slice sign-off run |
-| slice clock latency, skew, clock slew | as the limits | 341.9 ps (SS), 50.8 ps, 22.9 ps | slice sign-off run |
-| slice DRC, LVS, routing | clean | DRC 0 (deck on 47 of 234 windows), LVS pass, 0 opens and shorts | slice sign-off run |
-| slice static IR, VDD and VSS | at most 0.6% | 0.46% and 0.48% | slice sign-off run |
-| slice power at TT, workload | | 39.8 mW (28.7 mW SRAMs, estimate) | slice sign-off run |
-| slice final netlist against the RTL (`rtl`) | pass | fail, cause in synthesis, fix committed (5bb7438), not yet rerun to the routed slice | slice sign-off run, `runs/rtl_equivalence.rst` |
-| top after the clock tree | | setup +6.3 ps, hold +6.6 ps | `make top-final`, stage `4_cts` |
-| top after global routing and repair | no overflow | setup +1.4 ps, hold +8.3 ps, 0 overflow | `make top-final`, stage `5_grt` |
-| top clock, slow corner | | registers 706.9 to 796.4 ps (skew 89.5 ps); slice pin plus insertion 0.3 to 12.1 ps after the top's mean | `make top-final`, stage `5_grt` |
-| link inputs' slew at SS | at most 320 ps | 4 over, worst 486.4 ps | `make top-final`, stage `5_grt` |
+| slice setup slack, func, SS / TT / FF | at least 0 | -7.7 (3 endpoints) / +142.4 / +216.4 ps | slice sign-off run |
+| slice hold slack, func and shift, SS / TT / FF | at least 0 | +27.5 / +15.7 / +1.4 ps | slice sign-off run |
+| slice clock latency, skew, port skew, clock slew | as the limits | 353.5 ps (SS), 104.5 ps, 55.8 ps (bar 58.8), 23.3 ps | slice sign-off run |
+| slice slew at SS | at most 320 ps | 3 pins over, worst 332.3 ps | slice sign-off run |
+| slice DRC, LVS, routing | clean | DRC 0 (deck on 47 of 234 windows), LVS pass, 0 router violations | slice sign-off run |
+| slice static IR, VDD and VSS | at most 0.6% | 0.51% and 0.63% (miss) | slice sign-off run |
+| slice power at TT, workload | | 39.9 mW (28.7 mW SRAMs, estimate) | slice sign-off run |
+| slice final netlist against the RTL (`rtl`, `equiv`) | pass | pass | slice sign-off run |
+| top detailed route | 0 violations | 103 router violations after pass 24, 57 of the 91 reported at the slices' pin edges | `make top-final`, stage `5_route`, `runs/lpc_top_route.rst` |
+| top setup slack, func, SS | at least 0 | -157.0 ps, 178 endpoints (`reg_clk` to `clk` into `read_hold`, then slice to `u_axi`) | top sign-off run before the ECO |
+| top hold slack, func and shift, FF | at least 0 | -3.8 ps, 4 endpoints into the fill buffer regfile | top sign-off run before the ECO |
+| top slew, clock slew at TT | 320 ps, 60 ps | 711 pins over at SS (worst 22 ns on the unbuffered `reg_rst_n`), clock slew 80.2 ps on 80 pins | top sign-off run before the ECO |
+| top LVS | clean | 5 shorts, at the slices' pin edges | top sign-off run before the ECO |
+| top DRC (deck on 273 of 1,364 windows) | clean | 40: M4.S.2 at the west-edge pins (34), M7.S.1 at a slice edge (6) | top sign-off run before the ECO |
+| top static IR, VDD / VSS | at most 1.8% | 11.2% / 3.8%, worst at the fill-buffer regfile; maps in `doc/images/ir_*.png` | top sign-off run before the ECO, `make ir-maps` |
+| top ECO | converges | stopped twice on a pin without access point (DRT-1231), 40 minutes a retry; the third retry was killed for memory by runs packed beside it | `make top-final`, stage `final` |
 | scan chains | one domain each, at most 1,500 flops | 24 slice chains of 911 to 912, top clk 1,402 to 1,403, reg_clk 49 | `make slice-ci`, `make top-check` |
-| scan shift simulation, 29 chains | every pattern out equal | pass, `rail_off_req` never high | `make scan-sim` on pre-final netlists, `runs/scan_shift.rst` |
+| scan shift simulation, 29 chains | every pattern out equal | pass on the routed netlists (3 patterns, 1,915 clocks) | `make scan-sim`, `runs/scan_shift.rst` |
 | four-state reset simulation (Icarus) | no control output unknown | pass on RTL and the synthesized top | `make reset-sim`, `runs/reset_sim.rst` |
-| rail-off netlist simulation | no always-on bit unknown, no update lost | pass (13,523 cycles, 4,177 requests) | `make rail-off-sim` on pre-final netlists, `runs/rail_off_sim.rst` |
-| memory BIST in netlist simulation, 36 SRAMs | pass | pass | `make bist-sim` on pre-final netlists, `runs/bist_sim.rst` |
-| slice cells (sign-off bar 1.5 x 48,000) | 72,000 | 37,535 synthesized, 41,640 placed | slice sign-off run |
+| rail-off netlist simulation | no always-on bit unknown, no update lost | pass on the routed netlists: 0 cycles with unknown always-on state, 0 unknown ports, 0 link errors | `make rail-off-sim`, `runs/rail_off_sim.rst`, `runs/lpc_top_signoff.rst` |
+| memory BIST in netlist simulation, 36 SRAMs | pass | pass on the routed netlists | `make bist-sim`, `runs/bist_sim.rst` |
+| clamps once, cells on their rails | pass | pass: 1,348 clamps, every cell on its rail | `make clamp-check` on the routed top |
+| SLVT share, channels | at most 25%, at most 12 um | 0% (LVT and RVT only); widest channel 11.99 um | `make cell-check` on the routed top |
+| slice cells (sign-off bar 1.5 x 48,000) | 72,000 | 37,375 synthesized, 42,320 placed | slice sign-off run |
 | top cells (sign-off bar 1.5 x 24,000) | 36,000 | 26,843 synthesized | `make top-synth` |
-| slice starting utilization, aspect ratio | 53%, at most 1.5 | 53.0%, 1.39 | `make slice-floorplan` |
-| top channels | at most 12 um | 11.88 um between slices, 11.99 um west and east | `make top-check` |
-| die outline at RTL freeze | goal | slice 175.392 x 126.360 um, top 216.000 x 616.140 um (133,086 um2) | `runs/rtl_freeze.rst`; the slice's goals pass in its sign-off run |
-| SLVT share | at most 25% | 0% (LVT and RVT only) | synthesis settings |
-| top setup and hold at SS and FF, both modes, extracted, signed off | pass | not run | |
-| top static IR (1.8%) and IR maps | at most 3% at 1.25 x peak | not run | |
-| top DRC, LVS | clean | not run | |
-| clamps once, cells on their rail; flat timing | pass | scripts written, not run on final databases | `make clamp-check`, `make flat-timing` |
+| slice starting utilization, aspect ratio | 53%, at most 1.5 | 53.0%, 1.40 | `make slice-floorplan` |
+| die outline at RTL freeze | goal | slice 175.392 x 126.360 um (the rebuilt slice is 175.500 wide: miss), top 216.000 x 616.140 um (133,086 um2) | `runs/rtl_freeze.rst`, slice sign-off run |
+| flat timing across the hierarchy, func and shift at SS and FF | pass | fail: setup -157.0 ps (func SS), hold -3.8 ps (func FF), -36.2 ps (shift SS, scan inputs into the slices) | `make flat-timing` on the layout before the ECO |
 
 ## Status
 
@@ -65,28 +74,35 @@ from a report, a review or a failing test, named in its commit. No RTL has chang
 
 Closed: the specification, interface and review table; the Murphi protocol models (`make model`); the full
 RTL of both levels with synchronous resets everywhere but the ten synchronizer flops; 29 scan ports; the
-self-checking testbench (11 runs); coverage at 100%; scan stitching by placement at both levels with the chain
-report and CI's chain checks; the slice's flow from synthesis to GDS and hand-off views (each timing view
-written in a session of its own) and its first whole sign-off run, in which every timing, physical, power and
-IR check passed; the top's flow through global routing with the routed slice views, its tree balanced to the
-slice's insertion delay; the project's own scan shift, four-state reset, rail-off and BIST simulations, each
-shown failing on a case under `tests/cases`.
+self-checking testbench (12 runs); coverage at 100%; mutants over both bars at both levels; scan stitching
+by placement at both levels with the chain report and CI's chain checks; the slice's flow from an empty build
+to GDS and hand-off views (each timing view written in a session of its own), signed off with its figures
+recorded in `runs/signoff.csv`: `rtl`, `equiv`, DRC, LVS and routing pass; the top's flow to a routed, filled
+layout, its GDS and a whole sign-off run; the project's own scan shift, four-state reset, BIST, clamp and
+cell checks, run on the routed netlists and databases, each shown failing on a case under `tests/cases`.
 
-Open (each measured miss of a whole sign-off run is a row of `signoff/pending`):
-- The slice's `rtl` check fails on the routed slice because synthesis renamed the write-back queue's `way_q`
-  flops. The synthesis fix is committed and passed `rtl` and `equiv` through detailed placement; the slice
-  must be routed again with it, and then recorded (`--record`, `runs/signoff.csv`).
-- Six slice-level mutants survive (24 of 30 against 85%); they need directed bench checks.
-- The top has not yet completed detailed routing, fill, ECO and GDS from the committed scripts, so it has no
-  whole sign-off run, no IR maps and no flat timing, and the own simulations and the clamp, cell and
-  flat-timing scripts have not run on final netlists and databases.
-- `make signoff` (both levels from a clean checkout to GDS, then sign-off and the own scripts) has not run.
-- The slice's ECO stage took 98 minutes for 536 changed cells, and the router's own report kept 747 spacing
-  violations that sign-off's routing and drc checks did not find; which is right is not settled.
-- Four link inputs are over the 320 ps slew limit at global route (worst 486.4 ps).
-- Three top-level mutants survive (the write-back regfile's read enable stuck at 1, a flush retry step that
-  only takes longer, and one memory-side clamp-enable copy that only the rail-off netlist simulation can
-  show); no port shows their effect, as the specification records.
+Open (each measured miss of a sign-off run is a row of `signoff/pending`):
+- Top ECO: its detailed route sweeps the whole die (about 40 minutes a round), stopped twice on a pin
+  without access point, and its last retry was killed for memory by other runs beside it, so the top has no
+  final database from the committed ECO stage yet; the sign-off figures above are of the routed layout
+  before it.
+- Top: 57 router violations and 5 LVS shorts where top nets meet the slices' pin edges (the slice's
+  abstract makes M1 to M6 one obstruction, and its M6 pins are 0.069 um long); setup -157 ps after
+  extraction against +1.4 ps at global route; 54 ports with no buffer (`reg_rst_n` reaches 22 ns of slew);
+  clock slew; 52 constant outputs and 28 unread inputs not yet listed with reasons; 431 clock-domain
+  crossings not yet listed with their schemes.
+- Slice: setup -7.7 ps at SS, 3 slew pins, VSS drop 0.634%, hold +1.4 ps at FF (flat timing may read less),
+  die 0.108 um wider than the outline of the RTL freeze (the floorplan derives the core from the synthesized
+  area, which the array-mapping synthesis raised).
+- Global route's estimate was 30 to 72 ps short of extracted setup at the slice and 158 ps at the top, so
+  the next round repairs with margin before routing.
+- Flat timing finds shift-mode hold misses of up to -36.2 ps on the top's scan inputs into the slices,
+  which the slice's Liberty view hides; the top's VDD drop is over its limit across most of the always-on
+  area (11.2% worst).
+- `make signoff` (both levels from a clean checkout) has built the slice from an empty build and signed it
+  off, but has not yet run through the top: the top's committed ECO stage has not finished.
+- Three top-level mutants and three slice-level mutants of the all draw survive
+  (`runs/lpc_top_mutants.rst`, `runs/lpc_slice_mutants.rst`).
 - The bench's `reset_min` run fails at `+seed=5` ("west port stopped accepting during reg_rst_n") because
   little is accepted in that short window under miss-heavy traffic; sign-off runs seed 1.
 - The slice is 1.5 times the plan's cell estimate even at the smallest pending table (line-state and
