@@ -99,9 +99,11 @@ Open (each measured miss of a sign-off run is a row of `signoff/pending`):
 - Flat timing finds shift-mode hold misses of up to -36.2 ps on the top's scan inputs into the slices,
   which the slice's Liberty view hides; the top's VDD drop is over its limit across most of the always-on
   area (11.2% worst).
-- `make signoff` (both levels from a clean checkout) has built the slice from an empty build and signed it
-  off, but has not yet run through the top: the top's committed ECO stage has not finished.
-- Three top-level mutants and three slice-level mutants of the all draw survive
+- `make signoff` (both levels from a clean checkout) has not run. A clean clone built the slice from an
+  empty build with `make slice-layout` and signed it off; the top has not yet been built with that slice,
+  and its committed ECO stage has not finished.
+- Two top-level mutants of the all draw and one of control survive, and three slice-level mutants of the
+  all draw
   (`runs/lpc_top_mutants.rst`, `runs/lpc_slice_mutants.rst`).
 - The bench's `reset_min` run fails at `+seed=5` ("west port stopped accepting during reg_rst_n") because
   little is accepted in that short window under miss-heavy traffic; sign-off runs seed 1.
