@@ -73,69 +73,40 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# STALE WIRES
-# Nets whose pins were added, removed, resized or moved lose their wires, and so does every net on a cell
-# that comes within 0.3 um of a changed cell, since kept wires there can leave a pin without access
-# (DRT-1231). Neighbours are found by their outlines: a wide cell that abuts a changed one can have its
-# origin a micron away.
+# WIRES
+# Every signal wire goes and the router starts again from the guides, those of unchanged nets as global
+# route left them. With the changed nets' wires alone dropped, the router still assigned tracks and ran
+# its first pass over the whole die (415,808 guides, 22,092 violations after pass 0), so keeping the other
+# wires saved no time; and in pass 2 it stopped with DRT-1231 on a scan input whose net kept its wires,
+# after 40 minutes, and restarted from pass 0 (make signoff of 2026-12-24, top ECO log).
 proc drop_wire {net} {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} { return 0 }
   odb::dbWire_destroy [$net getWire]
   return 1
-}
-set bucket [expr {round(2.0 * $dbu)}]
-set reach [expr {round(0.3 * $dbu)}]
-set buckets {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set i [expr {[$box xMin] / $bucket}]} {$i <= [$box xMax] / $bucket} {incr i} {
-    for {set j [expr {[$box yMin] / $bucket}]} {$j <= [$box yMax] / $bucket} {incr j} {
-      dict lappend buckets "$i $j" $inst
-    }
-  }
-}
-set stale 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
-  incr stale [drop_wire $net]
 }
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_place $inst]} continue
   incr changed
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  set seen {}
-  for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
-    for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
-      if {![dict exists $buckets "$i $j"]} continue
-      foreach neighbour [dict get $buckets "$i $j"] {
-        if {[dict exists $seen $neighbour]} continue
-        dict set seen $neighbour 1
-        set other [$neighbour getBBox]
-        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-        if {[[$neighbour getMaster] isBlock]} continue
-        foreach iterm [$neighbour getITerms] {
-          if {[$iterm getNet] ne "NULL"} { incr stale [drop_wire [$iterm getNet]] }
-        }
-      }
-    }
-  }
 }
-puts "ECO $changed cells changed, $stale routed nets to route again"
+set repinned 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
+  incr repinned
+}
+set stale 0
+foreach net [$block getNets] { incr stale [drop_wire $net] }
+puts "ECO $changed cells changed, $repinned nets with changed pins, $stale routed nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
 
-# INCREMENTAL ROUTE
+# ROUTE
 # The last pass is the route stage's (top_drt.tcl).
 set drt_end_iter 12
-# Should the router still find a pin without access, the wires of every net on that pin's cell go as well
-# and it runs again.
+# Should the router find a pin without access, the wires of every net on that pin's cell go and it runs
+# again from the wires it has.
 for {set round 1} {1} {incr round} {
   if {![catch {tee -variable output [list detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $drt_end_iter -verbose 1]} message]} break
   if {$round == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { error $message }
