@@ -61,9 +61,6 @@ repair_design
 hold_link_nets 1
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization 80 -max_buffer_percent 10
-# A repair buffer can leave a net with pins beside the slices on both sides, which the global router
-# does not lead round the column; the global route stage's rule applies (top_setup.tcl).
-route_crossings
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -103,15 +100,7 @@ foreach net [$block getNets] {
 set stale 0
 foreach net [$block getNets] { incr stale [drop_wire $net] }
 puts "ECO $changed cells changed, $repinned nets with changed pins, $stale routed nets to route again"
-global_route -end_incremental
-# GLOBAL ROUTE AGAIN
-# The incremental global route gave 355 nets new guides, and led 32 of them round the slice column over
-# M6 and M7 (10 mm of guide more in all, a reg_clk to clk path's net from 154 to 612 um), which took setup
-# from -93.6 ps to -1,132.9 ps after the detailed route (make signoff of 2026-12-24, top ECO). Every net is
-# therefore routed globally again as in the global route stage (top_grt.tcl), on the repaired placement.
-global_route_layers
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/6_eco_congestion.rpt -verbose
+global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
 
 # ROUTE
 # The last pass is the route stage's (top_drt.tcl).
