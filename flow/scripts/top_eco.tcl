@@ -52,7 +52,30 @@ foreach net [$block getNets] {
 # Cells in place before the repair are locked, so that detailed placement moves only the new and resized
 # ones, and few routed nets need new wires.
 remove_fillers
+# GUIDES BEFORE THE REPAIR
+# The incremental global route gives new guides to every net through a gcell that the repair fills
+# past its capacity, and led 32 nets round the slice column over M6 and M7 (10 mm of guide more in all;
+# a net of the worst reg_clk to clk path from 154 to 612 um), which took setup from -93.6 ps to
+# -1,132.9 ps after the detailed route (make signoff at 10e1509, top ECO). A global route of every net
+# again ended with overflow after 50 rounds and a fifth more wire. So a net whose pins are unchanged
+# keeps the guides of the global route stage, and the repair's reroute sees the tracks without the
+# tenth that the first global route holds back, as the detailed router does.
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  return $guides
+}
+set guides_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set guides_before [$net getName] [net_guides $net]
+}
 global_route_layers
+set_global_routing_layer_adjustment M2-M6 0.0
 global_route -start_incremental
 # The link nets are released for slew repair only. A run that the router led off its column can break the
 # slew limit, and a buffer on it then stands beside the slices.
@@ -101,6 +124,23 @@ set stale 0
 foreach net [$block getNets] { incr stale [drop_wire $net] }
 puts "ECO $changed cells changed, $repinned nets with changed pins, $stale routed nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
+set restored 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} continue
+  set old [dict get $guides_before $name]
+  if {[lsort $old] eq [lsort [net_guides $net]]} continue
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  foreach guide $old {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested term jumper
+    set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $new setIsConnectedToTerm $term
+    $new setIsJumper $jumper
+  }
+  incr restored
+}
+puts "ECO $restored nets with unchanged pins keep their guides"
 
 # ROUTE
 # The last pass is the route stage's (top_drt.tcl).
@@ -108,7 +148,10 @@ set drt_end_iter 12
 # Should the router find a pin without access, the wires of every net on that pin's cell go and it runs
 # again from the wires it has.
 for {set round 1} {1} {incr round} {
-  if {![catch {tee -variable output [list detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $drt_end_iter -verbose 1]} message]} break
+  # M8 carries the supply straps; global route gives it no capacity (top_setup.tcl), and signal wires that
+  # the router put there at the slice edges shorted to them.
+  if {![catch {tee -variable output [list detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $drt_end_iter \
+    -top_routing_layer M7 -verbose 1]} message]} break
   if {$round == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { error $message }
   set inst [$block findInst [file dirname $pin]]
   puts "ECO $pin has no access, its cell's nets route again"
