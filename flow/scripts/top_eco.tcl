@@ -124,11 +124,19 @@ set stale 0
 foreach net [$block getNets] { incr stale [drop_wire $net] }
 puts "ECO $changed cells changed, $repinned nets with changed pins, $stale routed nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
+# A net keeps its guides when its pins are the same cells' same pins at the same places; a cell resized
+# in place (a threshold swap) does not count as a change.
+proc pin_places {pins} {
+  set places {}
+  foreach pin $pins { lappend places [lrange $pin 0 1] [lrange $pin 3 4] }
+  return $places
+}
 set restored 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} continue
+  if {![dict exists $nets_before $name]} continue
+  if {[pin_places [dict get $nets_before $name]] ne [pin_places [net_pins $net]]} continue
   set old [dict get $guides_before $name]
   if {[lsort $old] eq [lsort [net_guides $net]]} continue
   foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
@@ -143,15 +151,15 @@ foreach net [$block getNets] {
 puts "ECO $restored nets with unchanged pins keep their guides"
 
 # ROUTE
+# M8 carries the supply straps; global route gives it no capacity (top_setup.tcl), and signal wires that
+# the detailed router put there at the slice edges shorted to them.
+set_routing_layers -signal M2-M7 -clock M4-M7
 # The last pass is the route stage's (top_drt.tcl).
 set drt_end_iter 12
 # Should the router find a pin without access, the wires of every net on that pin's cell go and it runs
 # again from the wires it has.
 for {set round 1} {1} {incr round} {
-  # M8 carries the supply straps; global route gives it no capacity (top_setup.tcl), and signal wires that
-  # the router put there at the slice edges shorted to them.
-  if {![catch {tee -variable output [list detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $drt_end_iter \
-    -top_routing_layer M7 -verbose 1]} message]} break
+  if {![catch {tee -variable output [list detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $drt_end_iter -verbose 1]} message]} break
   if {$round == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { error $message }
   set inst [$block findInst [file dirname $pin]]
   puts "ECO $pin has no access, its cell's nets route again"
