@@ -1,8 +1,144 @@
-Top sign-off run on the routed layout before the ECO
-====================================================
+Top sign-off runs
+=================
+
+make signoff at 10e1509: the final layout after the ECO
+--------------------------------------------------------
+
+What was judged: the top's ``final.odb`` of ``make signoff`` in the clean clone (``runs/make_signoff.rst``),
+after the ECO with every wire routed again (``runs/lpc_top_eco.rst``, second run), with the slice views,
+netlist, SPEF and GDS of the same run. The step ran ``signoff run signoff/lpc_top.toml --record -j 8 --out
+build/signoff/lpc_top -D slice_views=build/lpc_slice/views`` and took 2,919 s::
+
+    SIGNOFF FAIL lpc_top (not signed off): 20 passed; failed: slack, clocks; open: routing, ir, drc, lvs,
+    electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Passed: size, structure, design, equiv, bench, crossings, coverage, gatesim, rtl, placement, mutants, grid,
+power, macros, parasitics, corners, exceptions, constrained, sdc, goals. Structure and crossings pass on
+the final layout with the constant outputs, unread inputs and crossings that ``signoff/lpc_top.toml``
+lists. Slack and clocks failed because three misses had no pending row and the hold row had gone stale;
+``signoff/pending`` was brought up to this run afterwards (8061f58), and the run was not repeated with it.
+
+The tool's lines for each miss::
+
+    fail setup/func/SS: -1.1329 ns (at least 0), u_reg_port.xfer_addr[2]$_DFFE_PP_/QN to u_reg_port.read_hold[16]$_DFFE_PP_/D; 168 of 12580 endpoints miss, by 48.7 ns in all
+    fail setup/func/TT: -0.7907 ns (at least 0), u_reg_port.xfer_addr[2]$_DFFE_PP_/QN to u_reg_port.read_hold[16]$_DFFE_PP_/D; 69 of 12580 endpoints miss, by 16.29 ns in all
+    fail setup/func/FF: -0.56935 ns (at least 0), u_reg_port.xfer_addr[2]$_DFFE_PP_/QN to u_reg_port.read_hold[16]$_DFFE_PP_/D; 49 of 12580 endpoints miss, by 6.027 ns in all
+    fail pending/hold/*/FF: nothing fails under the pending row lpc_top:slack:hold/*/FF: remove the row
+    fail port_skew/func/SS/clk: 0.058823 ns (at most 0.0588), u_link_pipe.stage1_south[77]$_DFF_P_/CLK at 0.5333, mean 0.5922; 2 of 1308 port registers over
+    fail slew/func/TT: 90.308 ps (at most 60), u_axi.pick_err_q$_DFFE_PP_/CLK; 80 of 5670 pins over
+    fail slew/func/SS: 617 pins over; worst u_reg_port.u_reg_rst_sync.meta$_DFF_PN0_/D 28.61 ns (at most 0.32)
+    fail capacitance/func/SS: 12 pins over; worst g_slice_edge[2].u_iso_rd_line.g_bit[30].u_clamp/Y 105.5 fF (at most 92.16), wire11779/Y 103.7 fF (at most 92.16)
+    fail drop/VDD: 2.5854 % (at most 1.8), 18.1 mV at u_axi.u_fill_hi.u_macro (203.548, 252.384)
+    fail drop/VSS: 2.3254 % (at most 1.8), 16.3 mV at u_slice2 (99.684, 372.033)
+    fail drop/VDD_PC: 2.7507 % (at most 1.8), 19.3 mV at u_slice2 (99.684, 372.417)
+    fail shorts: 1 shorts: VDD to VDD_PC to VSS to fill_data[74]
+    fail top_layer: 17 nets above M7: fill_data[74] on M8 at 187.536 244.996 um, net10839 on M8 at 187.536 379.476 um, ... and 12 more
+    fail shorts: 25 shorts: VDD to net2376 on M3 at 189.613 321.840 um, VDD to scan_out[5] on M6 at 0.553 103.251 um, VDD to scan_in[10] on M6 at 0.553 238.480 um, ... and 20 more
+    fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (0.55, 238.46) in lpc_top, (0.55, 238.50) in lpc_top; stock blocks have none
+    fail rule/M8.L.1: 37 of 'Minimum feature length of M8 : 40nm' at (187.56, 271.64) in lpc_top, ... and 34 more; stock blocks have none
+    fail rule/M8.S.1: 42 of 'Min. spacing between two M8' edges, when both edges are >= 80 nm : 40nm' at (187.44, 274.96) in lpc_top, ... and 39 more; stock blocks have none
+    fail lpc_slice: /var/cache/lpc/rel_build/signoff/lpc_top/report.json says OPEN [open: listed at the block's level]
+
+The slew and capacitance lines repeat for TT and FF and for shift mode. The routing check also listed
+end-of-line and spacing markers on M3, M6 and M8 at the slices' east edge (x = 187.4 um), 73 in all.
+
+Diagnosis:
+
+- Setup: the ECO's incremental global route led 32 nets round the slice column (``runs/lpc_top_eco.rst``);
+  the routed layout before the ECO read -93.6 ps on the flow's extraction.
+- M8: the ECO's detailed route put 17 nets on M8 beside the slices' east and west edges, where the M8
+  straps run: the LVS short, the M8 DRC markers and most router markers. The route stage's layout of the
+  previous build had none (its run is below).
+- Slew: one TIEHIx1 drives a constant-one net of 290 pins (the synchronizers' set pins, the regfiles'
+  write masks and 33 buffers, net ``_23738_`` in the netlist). The flow never splits tie fanout.
+- Clock slew and port skew: 80 clock pins of ``u_axi`` at 90.3 ps at TT, and two link-pipe registers
+  59 ps early against the 58.8 ps limit.
+- IR: the new grid (``runs/lpc_top_power_grid.rst``) brought VDD from 11.2% to 2.59%; the regfiles still
+  draw from VDD bumps 100 um apart.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - -1,132.9 / -790.7 / -569.3 ps
+   * - hold slack, func and shift, SS / TT / FF
+     - +25.4 / +15.5 / +2.2 ps
+   * - setup slack, shift, SS / TT / FF
+     - +1,008.6 / +1,043.1 / +1,061.9 ps
+   * - clock arrival at the top's registers, clk, SS / TT / FF
+     - 592.2 / 454.5 / 375.2 ps
+   * - clock skew, port skew, clock slew (TT)
+     - 128.9 ps, 58.8 ps, 90.3 ps
+   * - cells (slices and buffers aside)
+     - 24,659 (at most 36,000)
+   * - die, core and cell area
+     - 133,086 um2, 132,637 um2, 5,050 um2 (top cells only)
+   * - wire length
+     - 754,360 um
+   * - power at TT, workload
+     - 200.2 mW (each slice counted at its own run's 39.88 mW; regfiles estimate)
+   * - DRC deck
+     - 258 rules on 273 of 1,364 windows
+
+Project scripts in the same make signoff
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final netlists and databases of this build (``build/signoff/summary.txt``), each step PASS:
+
+- ``scan-sim``: 29 chains, lengths 49 to 1,403, patterns ones, random and four-state (1,915, 1,915 and
+  1,467 clocks), 0 failed (393 s).
+- ``reset-sim``: RTL, and the netlist with both resets and each alone, PASS (41 s).
+- ``rail-off-sim``: PASS (751 s); ``bist-sim``: PASS (396 s).
+- ``clamp-check`` (43 s) and ``cell-check`` (23 s): PASS.
+
+Flat timing
+~~~~~~~~~~~
+
+``flat-timing`` in the same make signoff (both final netlists, each slice copy's SPEF by path; 209,927 leaf
+cells; 558 s for the four runs)::
+
+    func SS:  setup worst -1132.9 ps, total -49794.2 ps; hold worst 25.4 ps     FAIL: setup slack -1132.9 ps
+    func FF:  setup worst -569.3 ps, total -6049.6 ps;   hold worst 2.2 ps      FAIL: setup slack -569.3 ps
+    shift SS: setup worst 1008.6 ps; hold worst 25.4 ps                         pass
+    shift FF: setup worst 1061.9 ps; hold worst 2.2 ps                          pass
+
+Each run reported ``parasitics: 0 drivers without, 0 partly without, 2118 without loads``. The worst
+flat setup equals the top's sign-off run. Into the slices, the worst setup paths are the fill data::
+
+    max_delay/setup group clk
+    u_slice3/fill_data_q[77]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1712.6 2176.9 -464.3 (VIOLATED)
+    u_slice2/fill_data_q[77]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1708.1 2079.0 -370.9 (VIOLATED)
+    u_slice3/fill_data_q[108]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1712.1 2021.9 -309.8 (VIOLATED)
+
+(``fill_data[77]`` and ``fill_data[108]`` are among the nets that the ECO's global route lengthened.) The
+shift-mode hold misses of the previous build (-36.2 ps at the slices' scan inputs) are gone. Which change
+removed them was not isolated: this build has new slice views, a new top placement and tree, and the ECO's
+hold repair.
+
+IR maps
+~~~~~~~
+
+``ir-maps`` in the same make signoff drew the five maps in ``doc/images``::
+
+    lpc_top VDD: 1288257 points, worst 18.10 mV (2.59%) at u_axi.u_fill_hi.u_macro (203.5, 252.4) um
+    lpc_top VDD_PC with slices: 1229700 points, 4 block copies pasted, worst 24.39 mV (3.48%) at u_slice2/delaybuf_12_clk (39.3, 436.1) um
+    lpc_top VSS with slices: 2517957 points, 4 block copies pasted, worst 19.79 mV (2.83%) at u_slice2/clkbuf_sram_0 (39.0, 435.8) um
+    lpc_slice VDD: 307425 points, worst 5.14 mV (0.73%) at delaybuf_12_clk (27.3, 125.0) um
+    lpc_slice VSS: 307425 points, worst 3.51 mV (0.50%) at clkbuf_sram_0 (27.0, 124.7) um
+
+The maps with slices add each slice copy's own drop to the top's at its place, so they read higher than
+the top's own run (2.75% VDD_PC, 2.33% VSS), which stops at the slice pins.
+
+Earlier run: the routed layout before the ECO (previous build)
+--------------------------------------------------------------
 
 What was judged
----------------
+~~~~~~~~~~~~~~~
 
 The top's ECO stage had not finished (``runs/lpc_top_route.rst``), so the first whole sign-off run of the
 top judged the routed and filled database before the ECO. In a separate work tree at commit d7cd851,
@@ -23,7 +159,7 @@ Passed: lock, size, design, equiv, bench, placement, coverage, gatesim, rtl, par
 mutants, power, macros, exceptions, constrained, sdc, goals. Every miss is a row of ``signoff/pending``.
 
 Misses, with the tool's lines
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -48,7 +184,7 @@ The routing check listed M6 shorts, end-of-line and spacing markers and M2 to M5
 12.35 um and 187.2 to 187.4 um, the slices' west and east pin edges, and M7 spacing to VSS at the east edge.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +209,7 @@ Figures
      - 39.8 mW, of which the regfiles 22.4 mW (estimate)
 
 Readings
---------
+~~~~~~~~
 
 - The shorts at the slices' edges are the router's unfinished work: the abstract of the slice is one M1 to
   M6 obstruction with 0.069 um M6 pins at its edge, and the router dropped vias just inside it. LVS finds
@@ -88,7 +224,7 @@ Readings
   levels into one folder. ``record`` has no top row, since this is not the committed final database.
 
 Project scripts on the same layout
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the same work tree, on the same netlists and databases (slice: first sign-off build):
 
@@ -104,7 +240,7 @@ In the same work tree, on the same netlists and databases (slice: first sign-off
 - ``make reset-sim`` (RTL and the synthesized top): PASS.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 ``make flat-timing SIGNOFF_SLICE=...`` in the same work tree, with the top's sign-off folder of this run
 and the slice's first sign-off folder (both netlists, each slice copy's SPEF by path; 201,029 leaf cells;
@@ -129,7 +265,7 @@ So the slice's view hides about 50 ps of hold on its scan inputs in shift mode; 
 those paths at the top with flat timing as the judge, or gives the slice's scan inputs hold margin inside.
 
 IR maps
--------
+~~~~~~~
 
 ``make ir-maps`` drew the five maps in ``doc/images`` from the voltage files of the two sign-off runs (the
 slice's is its first build)::

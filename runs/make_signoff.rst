@@ -2,66 +2,81 @@ make signoff from a clean checkout
 ==================================
 
 ``make signoff`` rebuilds both levels from synthesis to GDS and then runs ``signoff run`` on the slice and
-the top, and the project's own scripts. It ran once, in a clean clone of the repository with an empty build
-folder, on a machine of 15 cores.
+the top, and the project's own scripts. It ran in a clean clone of the repository with an empty build
+folder, on a machine of 15 cores, over two sessions; the stamps of the flow (hashes of each stage's
+inputs) kept every stage whose inputs had not changed when it was started again.
 
-How the run went
-----------------
+First clone: from an empty build folder to every step (16b8a45 to 10e1509)
+--------------------------------------------------------------------------
 
 The first start, at commit 16b8a45, stopped after 61 s: the slice floorplan had lost the site and row sizes
 when its outline became fixed numbers. The fix (6df0a6c) was pulled into the clone and the run started
-again at 21:03. The syntheses of the first start had the same inputs and were kept by their stamps.
+again. The syntheses of the first start had the same inputs and were kept by their stamps.
 
 While the slice's stages ran (three hours), the clone was brought forward to e67e8f1. Between 6df0a6c and
 e67e8f1 no file that the slice's stages up to its final netlist read changed. The slice's views were
 written after the pull, so they come from e67e8f1 (the abstract with its signal pins cut out of the
 obstructions). The Makefile of e67e8f1 runs the steps in lanes side by side, so the loop of the first
 start was stopped between two stages and ``make signoff`` was started once more when the slice's layout
-step had ended. That step therefore shows about a second in the summary. Its stage times are in
-``runs/lpc_slice_signoff.rst``.
+step had ended.
 
-The slice's sign-off run inside ``make signoff`` failed only on pending rows that had gone stale and on the
-VDD drop. The rows were brought up to date (829e130, pulled into the clone) and the slice's run was repeated
-on the same build before the top's run, so that the top's ``levels`` check reads a current slice run.
+The slice's sign-off run then failed only on pending rows that had gone stale and on the VDD drop; the rows
+were brought up to date (829e130) and the slice's run repeated: SIGNOFF OPEN. The top's ECO stopped on
+DRT-1231 and its retry was still routing when the session ended (``runs/lpc_top_eco.rst``, first run).
 
-Summary
--------
+In the next session the clone was brought to 10e1509 (the ECO drops every signal wire) and ``make
+signoff`` started once more. The slice's layout and the top's stages up to fill were kept by their stamps;
+every later step ran. ``build/signoff/summary.txt``::
 
-.. list-table::
-   :header-rows: 1
+    top-synth        PASS      1 s
+    slice-layout     PASS      2 s
+    slice-signoff    PASS   1444 s  SIGNOFF OPEN
+    top-final        PASS   5588 s
+    scan-sim         PASS    393 s
+    reset-sim        PASS     41 s
+    rail-off-sim     PASS    751 s
+    bist-sim         PASS    396 s
+    clamp-check      PASS     43 s
+    cell-check       PASS     23 s
+    top-signoff      FAIL   2919 s  SIGNOFF FAIL
+    ir-maps          PASS     60 s
+    flat-timing      FAIL    558 s
 
-   * - step
-     - result
-     - time
-   * - slice-layout (first loop), top-synth
-     - done
-     - 3 h (slice), 28 s (top)
-   * - slice-signoff
-     - SIGNOFF FAIL on stale pending rows and the VDD drop; repeated at 829e130: SIGNOFF OPEN (ir)
-     - 1,087 s
-   * - top-final
-     - reached the ECO stage; the stages up to fill took 87 minutes
-     - running at landing
+So every step has run on one build of both levels, and every check of the sign-off command reported at
+both levels. The results:
 
-The top's ECO read setup -93.6 ps, hold -21.0 ps and 783 slew violations on the routed and extracted
-layout, changed 397 cells and routed 3,373 nets again. Its detailed route stopped after pass 1, about 35 minutes
-in, on a pin without access point::
+- Slice: SIGNOFF OPEN, with the VDD drop (0.734% against 0.6%) its one open item; every figure equals the
+  run at 829e130 (``runs/lpc_slice_signoff.rst``; ``runs/signoff.csv`` unchanged).
+- Top: SIGNOFF FAIL (``runs/lpc_top_signoff.rst``): setup -1,132.9 ps at SS after the ECO, whose global
+  route had led 32 nets round the slice column (``runs/lpc_top_eco.rst``, second run); three misses had
+  no pending row and one row had gone stale, so the pending file was brought up to this run (8061f58).
+- Own scripts: all pass on the final netlists; flat timing fails on the same setup paths (-1,132.9 ps at
+  SS, -569.3 ps at FF) and passes hold in both modes.
 
-    [ERROR DRT-1231] Pin u_axi.wq_entry\[6\]\[59\]$_DFFE_PP_/SI does not have access point
+Stage times of the top's layout (``build/lpc_top/logs/*.time``): synthesis 28 s, floorplan 13 s, grid
+115 s, scan 9 s, placement 179 s, detailed placement 28 s, stitching 20 s, tree 67 s, global route 705 s,
+detailed route 4,013 s, fill 52 s (these in the first session), ECO 5,445 s, views 94 s, GDS and picture
+49 s. The slice's are in ``runs/lpc_slice_signoff.rst``.
 
-The stage's loop then dropped the wires of that flop's nets and started the route again. Its first pass
-ended with 27,562 violations 20 minutes later, and its second pass was running when this record was
-written, 5 h 50 min after the start. The top's views, GDS and sign-off run and the own scripts on this build had
-not run yet.
+Second clone: the ECO again (c5fd8d5)
+-------------------------------------
 
-What the run showed
--------------------
+To try the ECO's fix without disturbing the first clone, a second clone was made at the fix's commit with
+a copy of the first clone's build folder, so that the stamps keep everything up to the top's fill, and
+``make signoff`` was run in it. The first attempt (1275df6, a full global route in the ECO) stopped on
+GRT-0116, the second (adf7445) on DRT-0510; the run at c5fd8d5 was started at 05:48 and its result
+follows below when it is in.
+
+What the runs showed
+--------------------
 
 - The slice's stages take three hours at 12 threads: detailed route 4,610 s and the ECO 4,983 s. The ECO
   put in 1,592 hold buffers for its 16 ps margin and routed 10,925 nets again, so the top's ECO takes a
   hold margin of 5 ps.
-- The detailed router used about four of its twelve threads most of the time (1 h 35 min of CPU in
-  24 minutes for the slice's first pass).
+- The detailed router used about four of its twelve threads on the slice (1 h 35 min of CPU in 24 minutes
+  for its first pass) and about ten on the top (3 h 58 min of CPU in 22 minutes).
 - Global route's estimate read 58 ps (slice) and 107 ps (top) better than extraction.
-- An ECO's detailed route costs about as much as the first route, and a DRT-1231 restart costs its first
-  passes again.
+- An ECO's detailed route costs about as much as the first route, whether or not the unchanged wires are
+  kept, and a DRT-1231 restart costs its first passes again.
+- A whole ``make signoff`` takes about seven hours: slice layout 3 h, top layout 1.5 h, ECO 1.5 h, and the
+  sign-off runs and own scripts about 1 h (the slice's run beside the top's layout).

@@ -159,7 +159,7 @@ before routing. Area is the placed instance area, macros included.
      - 0 (sign-off deck)
      - 12,800 with the SRAMs (sign-off)
      - `lpc_slice_signoff <lpc_slice_signoff.rst>`__, `make_signoff <make_signoff.rst>`__
-   * - lpc_top in make signoff, detailed route to pass 12 and fill (ECO running at landing)
+   * - lpc_top in make signoff, detailed route to pass 12 and fill
      - e67e8f1
      - fill (before ECO)
      - -93.6 (flow extraction, SS)
@@ -169,6 +169,16 @@ before routing. Area is the placed instance area, macros included.
      - 115 router violations
      - not read
      - `lpc_top_route <lpc_top_route.rst>`__, `make_signoff <make_signoff.rst>`__
+   * - lpc_top in make signoff, ECO with every wire routed again; whole sign-off run with --record
+     - 10e1509
+     - final, GDS, sign-off
+     - -1,132.9 (sign-off, SS)
+     - -48,700 (sign-off, SS)
+     - +2.2 ps (FF)
+     - 0 (incremental route; 32 nets led round the slice column)
+     - 73 router violations; 81 DRC markers, 1 LVS short (M8)
+     - 5,050 (top cells)
+     - `lpc_top_eco <lpc_top_eco.rst>`__, `lpc_top_signoff <lpc_top_signoff.rst>`__, `make_signoff <make_signoff.rst>`__
 
 Bench
 -----

@@ -10,25 +10,24 @@ sequencer, register port, BIST control and a 288-bit two-stage link pass-through
 
 ![lpc_slice routed](doc/images/lpc_slice_routed.png)
 
-`lpc_slice` after detailed routing, ECO and fill (supply straps hidden), from the build whose sign-off run is
-recorded in `runs/lpc_slice_signoff.rst`: four data SRAMs and four tag SRAMs along the north edge, logic
-below, request pins west and memory pins east. That picture is of the slice's first sign-off build.
+`lpc_slice` after detailed routing, ECO and fill (supply straps hidden), from `make signoff` in a clean clone
+(`runs/lpc_slice_signoff.rst`): four data SRAMs and four tag SRAMs along the north edge, logic below,
+request pins west and memory pins east.
 
 ![lpc_top routed](doc/images/lpc_top_routed.png)
 
-`lpc_top` after detailed routing and fill, before its ECO (`runs/lpc_top_route.rst`): the column of four
-slices with the link bus on M7 over them, the four regfiles in the east strip, and the west and east strips
-of top logic under the filler cells. The placed top is in `doc/images/lpc_top_placed.png`.
+`lpc_top` after detailed routing, ECO and fill, from the same `make signoff` at 10e1509
+(`runs/lpc_top_signoff.rst`): the column of four slices with the link bus on M7 over them, the four
+regfiles in the east strip, and the west and east strips of top logic under the filler cells. The placed top is in `doc/images/lpc_top_placed.png`.
 
 ## Targets and results
 
 Each figure names its run. The SRAM and regfile models are typical-only (derated by 10%), so every timing
-figure is an estimate. Slice figures come from `make signoff` in a clean clone (slice stages with the flow
-scripts of 6df0a6c, views of e67e8f1) and its slice sign-off run at commit 829e130
-(`runs/lpc_slice_signoff.rst`, third run; `runs/make_signoff.rst`). Top route figures come from the same
-`make signoff` (flow scripts of e67e8f1) and are the flow's own, on its extraction. The top's sign-off
-figures of DRC, LVS and IR are still those of the previous build's run before its ECO
-(`runs/lpc_top_signoff.rst`), which had the old abstract, grid and placement. Nothing is signed off yet.
+figure is an estimate. Figures marked "make signoff" come from one `make signoff` in a clean clone
+(`runs/make_signoff.rst`): slice stages with the flow scripts of 6df0a6c and views of e67e8f1, the top's
+stages to fill with those of e67e8f1, and the top's ECO, views, GDS, both sign-off runs and the own scripts
+at commit 10e1509 (slice run: `runs/lpc_slice_signoff.rst`; top run: `runs/lpc_top_signoff.rst`). Nothing
+is signed off yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,66 +37,75 @@ figures of DRC, LVS and IR are still those of the previous build's run before it
 | mutants, top level | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make function` at 5a07a08 |
 | mutants, slice level | 85% of 30, 70% of 20 in control | 27 of 30, 14 of 20 | slice sign-off run, `runs/lpc_slice_mutants.rst` |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) at both levels | `make function`, slice sign-off run |
-| slice setup slack, func, SS / TT / FF | at least 0 | +16.9 / +190.8 / +260.7 ps | slice sign-off run |
-| slice hold slack, func and shift, SS / TT / FF | at least 0 | +29.4 / +22.2 / +14.3 ps | slice sign-off run |
-| slice clock latency, skew, port skew, clock slew | as the limits | 348.1 ps (SS), 83.5 ps, 47.9 ps, 19.6 ps | slice sign-off run |
-| slice slew, capacitance at SS | Liberty and SDC limits | pass | slice sign-off run |
-| slice DRC, LVS, routing | clean | DRC 0 (deck on 47 of 234 windows), LVS pass, 0 router violations | slice sign-off run |
-| slice static IR, VDD and VSS | at most 0.6% | VDD 0.734% (miss, 5.14 mV at a clock buffer above the SRAMs), VSS passes | slice sign-off run |
-| slice power at TT, workload | | 39.9 mW (28.7 mW SRAMs, estimate) | slice sign-off run |
-| slice final netlist against the RTL (`rtl`, `equiv`) | pass | pass | slice sign-off run |
-| top detailed route | 0 violations | 115 router violations after pass 12 (20,804 after pass 0) | `make signoff`, stage `5_route`, `runs/lpc_top_route.rst` |
-| top setup slack, func, SS | at least 0 | -93.6 ps, 266 endpoints, after route (+13.5 ps at global route) | `make signoff`, flow extraction before the ECO |
-| top hold slack, FF | at least 0 | -21.0 ps after route | `make signoff`, flow extraction before the ECO |
-| top slew at SS | 320 ps | 783 slew violations after route, with every port buffered | `make signoff`, flow extraction before the ECO |
-| top LVS | clean | 5 shorts, at the slices' pin edges (previous build) | previous build's top sign-off run before the ECO |
-| top DRC (deck on 273 of 1,364 windows) | clean | 40: M4.S.2 at the west-edge pins (34), M7.S.1 at a slice edge (6) (previous build) | previous build's top sign-off run before the ECO |
-| top static IR, VDD / VSS / VDD_PC | at most 1.8% | previous build 11.2% / 3.8% / 0 (no slice power); new grid on a placed database 2.73% / 2.41% / 2.75%, estimate | previous build's sign-off run, `make ir-maps`; `runs/lpc_top_power_grid.rst` |
-| top ECO | converges | 397 cells changed, 3,373 nets routed again; the router stopped after pass 1 on a pin without access point (DRT-1231, `u_axi.wq_entry[6][59]` SI) and its retry was running when this landed | `make signoff`, stage `final` |
+| slice setup slack, func, SS / TT / FF | at least 0 | +16.9 / +190.8 / +260.7 ps | make signoff, slice run |
+| slice hold slack, func and shift, SS / TT / FF | at least 0 | +29.4 / +22.2 / +14.3 ps | make signoff, slice run |
+| slice clock latency, skew, port skew, clock slew | as the limits | 348.1 ps (SS), 83.5 ps, 47.9 ps, 19.6 ps | make signoff, slice run |
+| slice slew, capacitance at SS | Liberty and SDC limits | pass | make signoff, slice run |
+| slice DRC, LVS, routing | clean | DRC 0 (deck on 47 of 234 windows), LVS pass, 0 router violations | make signoff, slice run |
+| slice static IR, VDD and VSS | at most 0.6% | VDD 0.734% (miss, 5.14 mV at a clock buffer above the SRAMs), VSS passes | make signoff, slice run |
+| slice power at TT, workload | | 39.9 mW (28.7 mW SRAMs, estimate) | make signoff, slice run |
+| slice final netlist against the RTL (`rtl`, `equiv`) | pass | pass | make signoff, slice run |
+| top detailed route | 0 violations | route stage 115 after pass 12; ECO 73 after pass 12 | make signoff, `runs/lpc_top_route.rst`, `runs/lpc_top_eco.rst` |
+| top setup slack, func, SS / TT / FF | at least 0 | -1,132.9 / -790.7 / -569.3 ps (168 endpoints at SS); -93.6 ps on the flow's extraction before the ECO, +13.5 ps at global route | make signoff, top run |
+| top setup slack, shift, SS / TT / FF | at least 0 | +1,008.6 / +1,043.1 / +1,061.9 ps | make signoff, top run |
+| top hold slack, func and shift, SS / TT / FF | at least 0 | +25.4 / +15.5 / +2.2 ps | make signoff, top run |
+| top clocks: latency (clk, SS), skew, port skew, clock slew (TT) | as the limits | 592.2 ps, 128.9 ps, 58.8 ps (limit 58.8, miss on 2 registers), 90.3 ps (limit 60, miss on 80 pins) | make signoff, top run |
+| top slew and capacitance | Liberty and SDC limits | 617 pins over 320 ps at SS (a tie cell drives 290 pins, 28.6 ns), 12 pins over capacitance | make signoff, top run |
+| top LVS | clean | 1 short: a signal wire on M8 across the straps at the slice's east edge | make signoff, top run |
+| top DRC (deck on 273 of 1,364 windows) | clean | 81: M8.L.1 (37) and M8.S.1 (42) at the slice's east edge, M6.AUX.3 (2) at a die-edge pin | make signoff, top run |
+| top static IR, VDD / VSS / VDD_PC | at most 1.8% | 2.59% / 2.33% / 2.75% (top's own run); with the slices' own drop added, VSS 2.83%, VDD_PC 3.48% | make signoff, top run and `make ir-maps` |
+| top power at TT, workload | | 200.2 mW (each slice at 39.88 mW; regfiles estimate) | make signoff, top run |
+| top function, structure, crossings, equivalence, gate simulation | pass | pass | make signoff, top run |
 | scan chains | one domain each, at most 1,500 flops | 24 slice chains of 911 to 912, top clk 1,402 to 1,403, reg_clk 49 | `make slice-ci`, `make top-check` |
-| scan shift simulation, 29 chains | every pattern out equal | pass on the routed netlists (3 patterns, 1,915 clocks) | previous build: `make scan-sim`, `runs/scan_shift.rst` |
-| four-state reset simulation (Icarus) | no control output unknown | pass on RTL and the synthesized top | previous build: `make reset-sim`, `runs/reset_sim.rst` |
-| rail-off netlist simulation | no always-on bit unknown, no update lost | pass on the routed netlists: 0 cycles with unknown always-on state, 0 unknown ports, 0 link errors | previous build: `make rail-off-sim`, `runs/rail_off_sim.rst`, `runs/lpc_top_signoff.rst` |
-| memory BIST in netlist simulation, 36 SRAMs | pass | pass on the routed netlists | previous build: `make bist-sim`, `runs/bist_sim.rst` |
-| clamps once, cells on their rails | pass | pass: 1,348 clamps, every cell on its rail | previous build: `make clamp-check` on the routed top |
-| SLVT share, channels | at most 25%, at most 12 um | 0% (LVT and RVT only); widest channel 11.99 um | previous build: `make cell-check` on the routed top |
-| slice cells (sign-off bar 1.5 x 48,000) | 72,000 | 37,375 synthesized, 43,387 placed | slice sign-off run |
-| top cells (sign-off bar 1.5 x 24,000) | 36,000 | 26,843 synthesized | `make top-synth` |
+| scan shift simulation, 29 chains | every pattern out equal | pass on the final netlists (3 patterns, up to 1,915 clocks) | make signoff, `scan-sim` (`runs/lpc_top_signoff.rst`) |
+| four-state reset simulation (Icarus) | no control output unknown | pass on the RTL and on the netlist with both resets and each alone | make signoff, `reset-sim` (`runs/reset_sim.rst` for the method) |
+| rail-off netlist simulation | no always-on bit unknown, no update lost | pass on the final netlists: 4,180 requests answered, 0 mismatches, 0 cycles with unknown always-on state, 0 unknown ports, 0 link errors | make signoff, `rail-off-sim` (`runs/rail_off_sim.rst` for the method) |
+| memory BIST in netlist simulation, 36 SRAMs | pass | pass on the final netlists | make signoff, `bist-sim` (`runs/bist_sim.rst` for the method) |
+| clamps once, cells on their rails | pass | pass: 1,348 clamps, every cell on its rail | make signoff, `clamp-check` on the final top |
+| SLVT share, channels | at most 25%, at most 12 um | 0% at both levels (36,343 top cells, 43,387 slice cells); widest channel 11.99 um | make signoff, `cell-check` on the final top |
+| slice cells (sign-off bar 1.5 x 48,000) | 72,000 | 37,375 synthesized, 43,387 placed | make signoff, slice run |
+| top cells (sign-off bar 1.5 x 24,000) | 36,000 | 26,835 synthesized, 24,659 placed (buffers and ties aside) | make signoff, top run |
 | slice starting utilization, aspect ratio | 53%, at most 1.5 | 53.0%, 1.40 | `make slice-floorplan` |
 | die outline at RTL freeze | goal | slice 175.392 x 126.360 um (fixed in the floorplan; goal passes), top 216.000 x 616.140 um (133,086 um2) | `runs/rtl_freeze.rst`, slice sign-off run |
-| flat timing across the hierarchy, func and shift at SS and FF | pass | fail: setup -157.0 ps (func SS), hold -3.8 ps (func FF), -36.2 ps (shift SS, scan inputs into the slices) | previous build: `make flat-timing` on the layout before the ECO |
+| flat timing across the hierarchy, func and shift at SS and FF | pass | fail: setup -1,132.9 ps (func SS), -569.3 ps (func FF); hold +25.4 ps (SS), +2.2 ps (FF) in both modes; shift setup passes | make signoff, `flat-timing` |
 
 ## Status
 
 RTL freeze: the RTL is frozen at commit 347e525 (`runs/rtl_freeze.rst`). A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit. No RTL has changed since.
 
-`make signoff` has run from a clean checkout (`runs/make_signoff.rst`) through the slice's layout, views and
-sign-off run, and the top's layout up to its ECO stage. Nothing is signed off: the slice's run ends SIGNOFF
-OPEN with its VDD drop as the one open item.
+`make signoff` has run from a clean checkout to the end (`runs/make_signoff.rst`): both levels to GDS,
+`signoff run` on the slice and then the top with every check reporting, the own scripts, the IR maps and
+flat timing, on one build (figures above, top steps at commit 10e1509). Nothing is signed off: the slice's
+run ends SIGNOFF OPEN with its VDD drop as the one open item; the top's run ended SIGNOFF FAIL on three
+misses that had no pending row and one stale row, and `signoff/pending` now lists every miss of that run
+(8061f58). The run was not repeated with the new rows.
 
 Closed: the specification, interface and review table; the Murphi protocol models (`make model`); the full
 RTL of both levels with synchronous resets everywhere but the ten synchronizer flops; 29 scan ports; the
 self-checking testbench (12 runs); coverage at 100%; mutants over both bars at both levels; scan stitching
-by placement at both levels with the chain report and CI's chain checks; the slice's flow from an empty
-build to GDS with a scripted ECO on the routed database and its hand-off views (each timing view
+by placement at both levels with the chain report and CI's chain checks; both levels' flows from an empty
+build to GDS with a scripted ECO on the routed database, and the slice's hand-off views (each timing view
 written in a session of its own, the abstract with its signal pins cut out of the obstructions); the project's own scan
-shift, four-state reset, BIST, clamp and cell checks, each shown failing on a case under `tests/cases`.
+shift, four-state reset, rail-off, BIST, clamp and cell checks, each shown failing on a case under
+`tests/cases`, and all passing on the final netlists; flat timing and IR maps of both levels.
 
 Open (each measured miss of a sign-off run is a row of `signoff/pending`):
-- `make signoff` reached the top's ECO stage, whose detailed route stopped on a pin without access point
-  (DRT-1231) after its second pass, about 35 minutes in, and was routing again when this landed; so the top's
-  final database, views, GDS and sign-off run, the own scripts on the new netlists, the IR maps and the
-  flat timing of this build are still to come. The slice's steps completed (`runs/make_signoff.rst`).
-- Top: setup -93.6 ps and hold -21.0 ps on the flow's extraction after route (global route read +13.5 ps),
-  783 slew violations, 115 router violations after twelve passes; VDD, VSS and VDD_PC drop about 2.7%,
-  2.4% and 2.8% with the new grid (an estimate on a placed database), against 1.8%, the regfiles drawing
-  from VDD bumps 100 um apart; the top's sign-off rows in `signoff/pending` are those of the previous
-  build.
+- Top ECO: its incremental global route led 32 nets round the slice column (10 mm more guide), which took
+  setup from -93.6 ps before the ECO to -1,132.9 ps after it (worst from `u_reg_port.xfer_addr`, reg_clk,
+  to `u_reg_port.read_hold`, clk, under its max delay), and its detailed route put 17 nets on M8 beside
+  the slices, which gives the one LVS short, the M8 DRC markers and most router markers
+  (`runs/lpc_top_eco.rst`). A full global route in the ECO did not converge (reverted). The committed ECO
+  (c5fd8d5) keeps M8 free and keeps guides of nets whose pins stayed in place; its run in a second clone
+  is recorded in `runs/make_signoff.rst` when it finished.
+- Top: a TIEHIx1 drives a constant net of 290 pins (28.6 ns of slew); clock slew 90.3 ps on 80 pins of
+  `u_axi` at TT; port skew 58.8 ps on two link registers; 12 clamp outputs over their capacitance limit;
+  VDD, VSS and VDD_PC drop 2.59%, 2.33% and 2.75% against 1.8%, the regfiles drawing from VDD bumps 100 um
+  apart.
 - Slice: VDD drop 0.734% against 0.6%, in one row beside data SRAM 0.
 - The top's constant outputs, unread inputs and clock-domain crossings are listed with their reasons in
-  `signoff/lpc_top.toml`. The structure and crossings checks passed with them on an unplaced, stitched
-  database of the synthesized top, not yet on a final layout.
+  `signoff/lpc_top.toml`; the structure and crossings checks pass with them on the final layout. The
+  entry for the slices' static `rd_slot[3:2]` is taken on its reason, which the tool does not verify.
 - Global route's estimate read 58 ps (slice) and 107 ps (top) better than extraction after detailed route,
   even with the setup margins of this round (30 ps at the slice, 40 ps at the top).
 - The register port's acknowledge synchronizer is cleared by the core reset, which is asynchronous to
