@@ -100,4 +100,29 @@ The first start (adf7445) compared the cells' masters as well and restored no ne
 unchanged pins keep their guides``): no net whose pins kept their masters and places had new guides, so
 the 38 nets of the second run whose pins kept their names each had a cell resized or moved. It then
 stopped on ``[ERROR DRT-0510] -top_routing_layer is deprecated. Use set_routing_layers command instead.``
-c5fd8d5 mends both. Its result is in ``runs/make_signoff.rst`` (second clone).
+c5fd8d5 mends both. It ran in ``make signoff`` in a second clone (``runs/make_signoff.rst``) and took
+4,602 s. It again restored no net (``ECO 0 nets with unchanged pins keep their guides``): every net with
+new guides has a pin that moved or changed. Violations after each pass of the detailed route::
+
+    17877 4453 3552 563 309 221 207 179 170 167 152 134 110
+
+(74 shorts, 33 spacing, 3 end-of-line.) On the flow's extraction::
+
+    STAGE 6_eco_before setup WNS -93.6 ps TNS -8256.8 ps, hold WNS -21.0 ps TNS -125.9 ps
+    STAGE 6_eco setup WNS -206.0 ps TNS -3383.5 ps, hold WNS 4.8 ps TNS 0.0 ps
+
+A scratch session that ran this stage's repair and incremental global route on the same ``6_fill.odb``
+and compared the guides (``SCRATCH`` lines, not committed) counted 15 nets grown by more than half and
+20 um, 3.1 mm of guide more, against 32 and 10.3 mm in the second run: so the tracks that the incremental
+route now sees, not the restored guides, halved the count and took two thirds off the extra guide. The worst path still runs through one of
+them, a clamp output that went from 201 to 551 um of guide::
+
+    24   28.4   41.2   79.3 1159.4 ^ wire10774/Y (BUFx16f_ASAP7_75t_R)
+     1   82.1  676.9  153.4 1312.8 ^ g_slice_edge[1].u_iso_wb_data.g_bit[88].u_clamp/Y (AND2x2_ASAP7_75t_R)
+     2   26.5  193.4  537.9 1850.7 ^ wire11782/Y (BUFx2_ASAP7_75t_L)
+     1    0.7   22.4   97.0 1947.7 ^ _36010_/Y (AO21x1_ASAP7_75t_R)
+                            1947.8   data arrival time
+
+Setup is still worse after the ECO than before it (-206.0 against -93.6 ps), and hold passes. The nets
+that the ECO's cells move are still led round the slice column; why the global route finds no room for
+them beside the slices was not read from its congestion map in this round.

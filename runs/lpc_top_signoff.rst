@@ -1,8 +1,105 @@
 Top sign-off runs
 =================
 
-make signoff at 10e1509: the final layout after the ECO
---------------------------------------------------------
+make signoff at c5fd8d5: the final layout after the fourth ECO
+--------------------------------------------------------------
+
+What was judged: the top's ``final.odb`` of ``make signoff`` in the second clone (``runs/make_signoff.rst``),
+whose stages up to fill are those of the first clone and whose ECO keeps the detailed route on M2 to M7
+and gives the incremental global route every track (``runs/lpc_top_eco.rst``, fourth run). In that
+``make signoff`` the step took 2,015 s::
+
+    SIGNOFF FAIL lpc_top (not signed off): 20 passed; failed: clocks; open: routing, ir, drc, lvs, slack,
+    electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The one failure was a pending row with nothing under it::
+
+    fail pending/port_skew/func/SS/clk: nothing fails under the pending row lpc_top:clocks:port_skew/func/SS/clk: remove the row
+
+The rows were brought up to this run (981c22c) and the run repeated on the same build
+(``make SIGNOFF_BUILT=1 top-signoff``, same command with ``--record``)::
+
+    SIGNOFF OPEN lpc_top (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks, electrical,
+    levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The open items, with the tool's lines::
+
+    fail setup/func/SS: -0.20602 ns (at least 0), u_rail_seq.g_clamp[4].open_q$_DFF_P_/QN to u_axi.wq_entry[2][88]$_DFFE_PP_/D; 50 of 12580 endpoints miss, by 3.442 ns in all
+    fail slew/func/SS: 441 pins over; worst u_reg_port.u_reg_rst_sync.meta$_DFF_PN0_/D 28.34 ns (at most 0.32), u_reg_port.u_reg_rst_sync.meta$_DFF_PN0_/SETN 28.34 ns (at most 0.32)
+    fail slew/func/TT: 90.273 ps (at most 60), u_axi.pick_err_q$_DFFE_PP_/CLK; 80 of 5670 pins over
+    fail drop/VDD: 2.5836 % (at most 1.8), 18.1 mV at u_axi.u_fill_hi.u_macro (203.548, 252.384)
+    fail drop/VSS: 2.325 % (at most 1.8), 16.3 mV at u_slice2 (99.684, 372.033)
+    fail drop/VDD_PC: 2.7507 % (at most 1.8), 19.3 mV at u_slice2 (99.684, 372.417)
+    fail shorts: 2 shorts: VDD to scan_in[10], _10710_ to net3585 to net3623 to net3626
+    fail shorts: 6 shorts: VDD to scan_in[10] on M6 at 0.553 238.480 um, net3626 to net3628 on M7 at 187.344 198.160 um, net3585 to net3626 on M7 at 187.344 294.128 um, ... and 1 more
+    fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (0.55, 238.46) in lpc_top, (0.55, 238.50) in lpc_top; stock blocks have none
+    fail rule/M7.S.1: 26 of 'Min. horizontal spacing between M7 : 32nm' at (187.20, 362.63) in lpc_top, (187.20, 362.63) in lpc_top, (187.20, 258.49) in lpc_top and 23 more; stock blocks have none
+    fail lpc_slice: .../signoff/lpc_slice/report.json says OPEN [open: listed at the block's level]
+
+The slew lines repeat for TT and FF and in shift mode (240 and 209 pins). The routing check also listed
+shorts and spacing markers on M4 to M7 at the slices' west and east pin edges (x = 12.0 to 12.4 and
+187.2 to 187.4 um; 126 markers in all). Against the run at 10e1509: setup at SS from -1,132.9 to -206.0 ps,
+TT and FF now pass, the M8 wires and their markers are gone (no net above M7), capacitance passes, port
+skew passes; new are the M7 spacing markers and shorts between top nets at the slice's east edge, where
+the route now stays below M8.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - -206.0 / +115.2 / +174.8 ps
+   * - hold slack, func and shift, SS / TT / FF
+     - +25.7 / +15.4 / +4.8 ps
+   * - setup slack, shift, SS / TT / FF
+     - +1,006.8 / +1,041.0 / +1,059.5 ps
+   * - clock arrival at the top's registers, clk, SS / TT / FF
+     - 591.3 / 453.7 / 374.5 ps
+   * - clock skew, port skew, clock slew (TT)
+     - 123.4 ps, 56.8 ps, 90.3 ps
+   * - cells (slices and buffers aside), placed cells, registers
+     - 24,659 (at most 36,000), 36,343, 5,670
+   * - utilization of the top's core (macros included)
+     - 71.7%
+   * - wire length
+     - 736,034 um (M7 240,086 um, M3 220,507 um)
+   * - power at TT, workload
+     - 200.2 mW (slices 4 x 39.88 mW and regfiles in the 182.0 mW of macros; regfiles estimate)
+   * - DRC deck
+     - 258 rules on 273 of 1,364 windows; 28 markers
+
+Project scripts, flat timing and IR maps in the same make signoff
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Own scripts, each PASS: ``scan-sim`` (29 chains, lengths 49 to 1,403, ones, random and four-state, 0
+failed, 295 s), ``reset-sim`` (27 s), ``rail-off-sim`` (13,506 cycles, 4,180 requests accepted and
+answered, 0 response mismatches; 0 cycles with unknown always-on state, 0 with unknown ports, 0 link
+errors; 606 s), ``bist-sim`` (235 s), ``clamp-check`` and ``cell-check``.
+
+``flat-timing`` (404 s for the four runs)::
+
+    func SS:  setup worst -231.7 ps, total -3666.4 ps; hold worst 25.7 ps     FAIL: setup slack -231.7 ps
+    func FF:  setup worst 157.9 ps;  hold worst 2.6 ps                        pass
+    shift SS: setup worst 1006.8 ps; hold worst 25.7 ps                       pass
+    shift FF: setup worst 1059.5 ps; hold worst 2.6 ps                        pass
+
+Flat setup at SS reads 25.7 ps worse than the top's run through the slice's view, and flat hold at FF
+2.2 ps worse; both would be margins to keep in the next round.
+
+``ir-maps``::
+
+    lpc_top VDD: 1288257 points, worst 18.08 mV (2.58%) at u_axi.u_fill_hi.u_macro (203.5, 252.4) um
+    lpc_top VDD_PC with slices: 1229700 points, 4 block copies pasted, worst 24.39 mV (3.48%) at u_slice2/delaybuf_12_clk (39.3, 436.1) um
+    lpc_top VSS with slices: 2517957 points, 4 block copies pasted, worst 19.79 mV (2.83%) at u_slice2/clkbuf_sram_0 (39.0, 435.8) um
+    lpc_slice VDD: 307425 points, worst 5.14 mV (0.73%) at delaybuf_12_clk (27.3, 125.0) um
+    lpc_slice VSS: 307425 points, worst 3.51 mV (0.50%) at clkbuf_sram_0 (27.0, 124.7) um
+
+make signoff at 10e1509: the final layout after the first whole ECO
+---------------------------------------------------------------------
 
 What was judged: the top's ``final.odb`` of ``make signoff`` in the clean clone (``runs/make_signoff.rst``),
 after the ECO with every wire routed again (``runs/lpc_top_eco.rst``, second run), with the slice views,

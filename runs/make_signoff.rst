@@ -64,8 +64,34 @@ Second clone: the ECO again (c5fd8d5)
 To try the ECO's fix without disturbing the first clone, a second clone was made at the fix's commit with
 a copy of the first clone's build folder, so that the stamps keep everything up to the top's fill, and
 ``make signoff`` was run in it. The first attempt (1275df6, a full global route in the ECO) stopped on
-GRT-0116, the second (adf7445) on DRT-0510; the run at c5fd8d5 was started at 05:48 and its result
-follows below when it is in.
+GRT-0116, the second (adf7445) on DRT-0510, and both were stopped. At c5fd8d5 every step ran; the stamps
+kept the slice's layout, the top's synthesis and its stages to fill, and the slice's sign-off run was run
+again. ``build/signoff/summary.txt``::
+
+    top-synth        PASS      1 s
+    slice-layout     PASS      2 s
+    slice-signoff    PASS   1449 s  SIGNOFF OPEN
+    top-final        PASS   4716 s
+    scan-sim         PASS    295 s
+    reset-sim        PASS     27 s
+    rail-off-sim     PASS    606 s
+    bist-sim         PASS    235 s
+    clamp-check      PASS     27 s
+    cell-check       PASS     17 s
+    top-signoff      FAIL   2015 s  SIGNOFF FAIL
+    ir-maps          PASS     34 s
+    flat-timing      FAIL    404 s
+
+- Slice: SIGNOFF OPEN as before, the same figures.
+- Top: the ECO's setup -206.0 ps at SS (TT and FF pass), hold +4.8 ps (``runs/lpc_top_eco.rst``, fourth
+  run). The sign-off run failed only on the port-skew row of ``signoff/pending``, which now passed
+  (56.8 ps); every other check passed or was open. The rows were brought up to this run (981c22c) and
+  ``make SIGNOFF_BUILT=1 top-signoff`` was run once more on the same build (``runs/lpc_top_signoff.rst``).
+- Own scripts: all pass on the final netlists (rail-off: 4,180 requests answered, 0 mismatches, 0 cycles
+  with unknown always-on state); flat timing fails setup at func SS only (-231.7 ps) and passes hold in
+  both modes.
+
+These are the figures of the README.
 
 What the runs showed
 --------------------

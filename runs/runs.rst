@@ -179,6 +179,16 @@ before routing. Area is the placed instance area, macros included.
      - 73 router violations; 81 DRC markers, 1 LVS short (M8)
      - 5,050 (top cells)
      - `lpc_top_eco <lpc_top_eco.rst>`__, `lpc_top_signoff <lpc_top_signoff.rst>`__, `make_signoff <make_signoff.rst>`__
+   * - lpc_top in make signoff (second clone), ECO with every track for its global route, route to M7; whole sign-off run
+     - c5fd8d5
+     - final, GDS, sign-off
+     - -206.0 (sign-off, SS)
+     - -3,442 (sign-off, SS)
+     - +4.8 ps (FF)
+     - 0 (incremental route; 15 nets led round the slice column)
+     - 110 router violations; 28 DRC markers, 2 LVS shorts
+     - 5,050 (top cells)
+     - `lpc_top_eco <lpc_top_eco.rst>`__, `lpc_top_signoff <lpc_top_signoff.rst>`__, `make_signoff <make_signoff.rst>`__
 
 Bench
 -----

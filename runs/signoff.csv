@@ -26,11 +26,11 @@ lpc_top,core_area_um2,132637
 lpc_top,die_area_um2,133086
 lpc_top,excepted_endpoints,312
 lpc_top,exceptions,16
-lpc_top,hold_slack_ns,0.002222
+lpc_top,hold_slack_ns,0.004758
 lpc_top,max_delays_ns,11.176
 lpc_top,period_ns,1.176
-lpc_top,power_mw,200.228
-lpc_top,setup_slack_ns,-1.13286
+lpc_top,power_mw,200.187
+lpc_top,setup_slack_ns,-0.206022
 lpc_top,synth_cells,26835
 lpc_top,timed_endpoints,26449
-lpc_top,wire_length_um,754357
+lpc_top,wire_length_um,736034

@@ -16,18 +16,19 @@ request pins west and memory pins east.
 
 ![lpc_top routed](doc/images/lpc_top_routed.png)
 
-`lpc_top` after detailed routing, ECO and fill, from the same `make signoff` at 10e1509
+`lpc_top` after detailed routing, ECO and fill, from `make signoff` at c5fd8d5
 (`runs/lpc_top_signoff.rst`): the column of four slices with the link bus on M7 over them, the four
 regfiles in the east strip, and the west and east strips of top logic under the filler cells. The placed top is in `doc/images/lpc_top_placed.png`.
 
 ## Targets and results
 
 Each figure names its run. The SRAM and regfile models are typical-only (derated by 10%), so every timing
-figure is an estimate. Figures marked "make signoff" come from one `make signoff` in a clean clone
-(`runs/make_signoff.rst`): slice stages with the flow scripts of 6df0a6c and views of e67e8f1, the top's
-stages to fill with those of e67e8f1, and the top's ECO, views, GDS, both sign-off runs and the own scripts
-at commit 10e1509 (slice run: `runs/lpc_slice_signoff.rst`; top run: `runs/lpc_top_signoff.rst`). Nothing
-is signed off yet.
+figure is an estimate. Figures marked "make signoff" come from `make signoff` (`runs/make_signoff.rst`):
+it ran to the end in a clean clone at 10e1509, and again at c5fd8d5 in a second clone whose build folder
+was a copy of the first's, so that the stamps kept the slice's layout (flow scripts of 6df0a6c, views of
+e67e8f1) and the top's stages to fill (e67e8f1), and the top's ECO, views, GDS, both sign-off runs and the
+own scripts ran at c5fd8d5. The figures are those of the run at c5fd8d5 (slice run:
+`runs/lpc_slice_signoff.rst`; top run: `runs/lpc_top_signoff.rst`). Nothing is signed off yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,16 +46,16 @@ is signed off yet.
 | slice static IR, VDD and VSS | at most 0.6% | VDD 0.734% (miss, 5.14 mV at a clock buffer above the SRAMs), VSS passes | make signoff, slice run |
 | slice power at TT, workload | | 39.9 mW (28.7 mW SRAMs, estimate) | make signoff, slice run |
 | slice final netlist against the RTL (`rtl`, `equiv`) | pass | pass | make signoff, slice run |
-| top detailed route | 0 violations | route stage 115 after pass 12; ECO 73 after pass 12 | make signoff, `runs/lpc_top_route.rst`, `runs/lpc_top_eco.rst` |
-| top setup slack, func, SS / TT / FF | at least 0 | -1,132.9 / -790.7 / -569.3 ps (168 endpoints at SS); -93.6 ps on the flow's extraction before the ECO, +13.5 ps at global route | make signoff, top run |
-| top setup slack, shift, SS / TT / FF | at least 0 | +1,008.6 / +1,043.1 / +1,061.9 ps | make signoff, top run |
-| top hold slack, func and shift, SS / TT / FF | at least 0 | +25.4 / +15.5 / +2.2 ps | make signoff, top run |
-| top clocks: latency (clk, SS), skew, port skew, clock slew (TT) | as the limits | 592.2 ps, 128.9 ps, 58.8 ps (limit 58.8, miss on 2 registers), 90.3 ps (limit 60, miss on 80 pins) | make signoff, top run |
-| top slew and capacitance | Liberty and SDC limits | 617 pins over 320 ps at SS (a tie cell drives 290 pins, 28.6 ns), 12 pins over capacitance | make signoff, top run |
-| top LVS | clean | 1 short: a signal wire on M8 across the straps at the slice's east edge | make signoff, top run |
-| top DRC (deck on 273 of 1,364 windows) | clean | 81: M8.L.1 (37) and M8.S.1 (42) at the slice's east edge, M6.AUX.3 (2) at a die-edge pin | make signoff, top run |
-| top static IR, VDD / VSS / VDD_PC | at most 1.8% | 2.59% / 2.33% / 2.75% (top's own run); with the slices' own drop added, VSS 2.83%, VDD_PC 3.48% | make signoff, top run and `make ir-maps` |
-| top power at TT, workload | | 200.2 mW (each slice at 39.88 mW; regfiles estimate) | make signoff, top run |
+| top detailed route | 0 violations | route stage 115 after pass 12; ECO 110 after pass 12 | make signoff, `runs/lpc_top_route.rst`, `runs/lpc_top_eco.rst` |
+| top setup slack, func, SS / TT / FF | at least 0 | -206.0 / +115.2 / +174.8 ps (50 endpoints at SS); -93.6 ps on the flow's extraction before the ECO, +13.5 ps at global route | make signoff, top run |
+| top setup slack, shift, SS / TT / FF | at least 0 | +1,006.8 / +1,041.0 / +1,059.5 ps | make signoff, top run |
+| top hold slack, func and shift, SS / TT / FF | at least 0 | +25.7 / +15.4 / +4.8 ps | make signoff, top run |
+| top clocks: latency (clk, SS), skew, port skew, clock slew (TT) | as the limits | 591.3 ps, 123.4 ps, 56.8 ps, 90.3 ps (limit 60, miss on 80 pins) | make signoff, top run |
+| top slew and capacitance | Liberty and SDC limits | 441 pins over 320 ps at SS (a tie cell drives 290 pins, 28.3 ns); capacitance passes | make signoff, top run |
+| top LVS | clean | 2 shorts: scan_in[10] to VDD at its die-edge pin, four nets on M7 at the slice's east edge | make signoff, top run |
+| top DRC (deck on 273 of 1,364 windows) | clean | 28: M7.S.1 (26) at the slice's east edge, M6.AUX.3 (2) at a die-edge pin | make signoff, top run |
+| top static IR, VDD / VSS / VDD_PC | at most 1.8% | 2.58% / 2.33% / 2.75% (top's own run); with the slices' own drop added, VSS 2.83%, VDD_PC 3.48% | make signoff, top run and `ir-maps` |
+| top power at TT, workload | | 200.2 mW (slices at 39.88 mW each; regfiles estimate) | make signoff, top run |
 | top function, structure, crossings, equivalence, gate simulation | pass | pass | make signoff, top run |
 | scan chains | one domain each, at most 1,500 flops | 24 slice chains of 911 to 912, top clk 1,402 to 1,403, reg_clk 49 | `make slice-ci`, `make top-check` |
 | scan shift simulation, 29 chains | every pattern out equal | pass on the final netlists (3 patterns, up to 1,915 clocks) | make signoff, `scan-sim` (`runs/lpc_top_signoff.rst`) |
@@ -67,7 +68,7 @@ is signed off yet.
 | top cells (sign-off bar 1.5 x 24,000) | 36,000 | 26,835 synthesized, 24,659 placed (buffers and ties aside) | make signoff, top run |
 | slice starting utilization, aspect ratio | 53%, at most 1.5 | 53.0%, 1.40 | `make slice-floorplan` |
 | die outline at RTL freeze | goal | slice 175.392 x 126.360 um (fixed in the floorplan; goal passes), top 216.000 x 616.140 um (133,086 um2) | `runs/rtl_freeze.rst`, slice sign-off run |
-| flat timing across the hierarchy, func and shift at SS and FF | pass | fail: setup -1,132.9 ps (func SS), -569.3 ps (func FF); hold +25.4 ps (SS), +2.2 ps (FF) in both modes; shift setup passes | make signoff, `flat-timing` |
+| flat timing across the hierarchy, func and shift at SS and FF | pass | fail: setup -231.7 ps (func SS); func FF and both shift runs pass; hold +25.7 ps (SS), +2.6 ps (FF) | make signoff, `flat-timing` |
 
 ## Status
 
@@ -75,11 +76,11 @@ RTL freeze: the RTL is frozen at commit 347e525 (`runs/rtl_freeze.rst`). A later
 from a report, a review or a failing test, named in its commit. No RTL has changed since.
 
 `make signoff` has run from a clean checkout to the end (`runs/make_signoff.rst`): both levels to GDS,
-`signoff run` on the slice and then the top with every check reporting, the own scripts, the IR maps and
-flat timing, on one build (figures above, top steps at commit 10e1509). Nothing is signed off: the slice's
-run ends SIGNOFF OPEN with its VDD drop as the one open item; the top's run ended SIGNOFF FAIL on three
-misses that had no pending row and one stale row, and `signoff/pending` now lists every miss of that run
-(8061f58). The run was not repeated with the new rows.
+`signoff run` on the slice and then the top with both modes at every corner and every check reporting,
+the own scripts, the IR maps and flat timing, on one build (10e1509), and its top steps again after an ECO
+fix (c5fd8d5; the figures above). Nothing is signed off: the slice's run ends SIGNOFF OPEN with its VDD
+drop as the one open item; the top's run at c5fd8d5 failed only on a pending row that had gone stale, and
+with the rows brought up to it (981c22c) the repeated run ended SIGNOFF OPEN.
 
 Closed: the specification, interface and review table; the Murphi protocol models (`make model`); the full
 RTL of both levels with synchronous resets everywhere but the ten synchronizer flops; 29 scan ports; the
@@ -91,17 +92,16 @@ shift, four-state reset, rail-off, BIST, clamp and cell checks, each shown faili
 `tests/cases`, and all passing on the final netlists; flat timing and IR maps of both levels.
 
 Open (each measured miss of a sign-off run is a row of `signoff/pending`):
-- Top ECO: its incremental global route led 32 nets round the slice column (10 mm more guide), which took
-  setup from -93.6 ps before the ECO to -1,132.9 ps after it (worst from `u_reg_port.xfer_addr`, reg_clk,
-  to `u_reg_port.read_hold`, clk, under its max delay), and its detailed route put 17 nets on M8 beside
-  the slices, which gives the one LVS short, the M8 DRC markers and most router markers
-  (`runs/lpc_top_eco.rst`). A full global route in the ECO did not converge (reverted). The committed ECO
-  (c5fd8d5) keeps M8 free and keeps guides of nets whose pins stayed in place; its run in a second clone
-  is recorded in `runs/make_signoff.rst` when it finished.
-- Top: a TIEHIx1 drives a constant net of 290 pins (28.6 ns of slew); clock slew 90.3 ps on 80 pins of
-  `u_axi` at TT; port skew 58.8 ps on two link registers; 12 clamp outputs over their capacitance limit;
-  VDD, VSS and VDD_PC drop 2.59%, 2.33% and 2.75% against 1.8%, the regfiles drawing from VDD bumps 100 um
-  apart.
+- Top ECO: setup reads -93.6 ps on the routed layout before the ECO and -206.0 ps after it. The ECO's
+  incremental global route leads the nets that its new and moved cells touch round the slice column
+  (15 nets, 3.1 mm more guide at c5fd8d5; 32 nets and -1,132.9 ps at 10e1509, where the route also put
+  17 nets on M8 across the straps). A full global route in the ECO did not converge (reverted). Why the
+  route finds no room beside the slices was not read from its congestion map (`runs/lpc_top_eco.rst`).
+- Top: a TIEHIx1 drives a constant net of 290 pins (28.3 ns of slew; the flow never splits tie fanout);
+  clock slew 90.3 ps on 80 pins of `u_axi` at TT; 2 LVS shorts and 126 router markers at the slices' pin
+  edges and one die-edge pin (`scan_in[10]` against the VDD rail); VDD, VSS and VDD_PC drop 2.58%, 2.33%
+  and 2.75% against 1.8%, the regfiles drawing from VDD bumps 100 um apart.
+- Flat timing reads setup 25.7 ps and hold 2.2 ps worse than the top's run through the slice's view.
 - Slice: VDD drop 0.734% against 0.6%, in one row beside data SRAM 0.
 - The top's constant outputs, unread inputs and clock-domain crossings are listed with their reasons in
   `signoff/lpc_top.toml`; the structure and crossings checks pass with them on the final layout. The
