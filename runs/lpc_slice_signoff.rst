@@ -200,3 +200,11 @@ The VDD drop is the one open item of the slice and is listed in ``signoff/pendin
 in ``ir/VDD.voltage.csv`` only 14 exceed 0.6%, all in the top row at x = 26.6 to 27.8 um, beside data SRAM 0,
 where the SRAM clock buffer ``clkbuf_sram_0`` and a clock delay buffer draw. How that row reaches the grid
 has not been looked into.
+
+Fourth and fifth runs: the same build in make signoff at 10e1509 and c5fd8d5
+----------------------------------------------------------------------------
+
+``make signoff`` ran the slice's sign-off step again on the same slice build: in the first clone at
+10e1509 (1,444 s) and in the second clone, whose build folder is a copy of the first's, at c5fd8d5
+(1,449 s). Both ended ``SIGNOFF OPEN`` with the VDD drop (0.734%) as the one open item, and ``--record``
+wrote the same slice figures to ``runs/signoff.csv`` as the third run (no line of the file changed).
