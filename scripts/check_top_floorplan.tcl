@@ -134,8 +134,9 @@ foreach inst [$block getInsts] {
 result link_repeaters [expr {$repeaters == 288 && $outside == 0}] "$repeaters in the channel, $outside elsewhere"
 
 # BUMPS
-# The sign-off's supply sources, one a bump, each on an M9 strap of its own net. Every strip holds a
-# row or column of VDD bumps, north and south with a pad's width of strip on each side of the row.
+# The sign-off's supply sources are the floorplan's feed points, each on an M9 strap of its own net and
+# inside its bump's pad. Every strip holds a row or column of VDD bumps, north and south with a pad's
+# width of strip on each side of the row.
 set sources [exec python3 -c {
 import sys, tomllib
 power = tomllib.load(open(sys.argv[1], "rb")).get("power", {})
@@ -143,26 +144,69 @@ for net, points in power.get("sources", {}).items():
     for layer, x, y in points:
         print(net, layer, x, y)
 } $config]
+set planned {}
+set bump_of {}
+set channel [open $build/bumps.tsv]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] net layer x y strip bump_x bump_y
+  if {$bump_y eq ""} { error "bumps.tsv: no bump centre in: $line" }
+  set key [format "%s %s %.3f %.3f" $net $layer $x $y]
+  lappend planned $key
+  dict set bump_of $key [list $bump_x $bump_y]
+}
+close $channel
+set configured {}
+foreach {net layer x y} $sources { lappend configured [format "%s %s %.3f %.3f" $net $layer $x $y] }
+result bumps_config [expr {[llength $planned] && [lsort $planned] eq [lsort $configured]}] \
+  "[llength $configured] sources in $config, [llength $planned] feed points in the floorplan"
+
+# Feed squares are as wide as the 1.6 um M9 strap, and each must lie inside its bump's pad.
+set feed_half 0.8
 set counts {}
 set misplaced {}
 set off_strap {}
+set off_pad {}
 set rows {}
-foreach {net layer x y} $sources {
-  set over [expr {$x > $slice_left && $x < $slice_right && $y > $stack_bottom && $y < $stack_top}]
-  if {$y < $stack_bottom} {
+set bumps_seen {}
+foreach key $configured {
+  lassign $key net layer x y
+  if {[dict exists $bump_of $key]} {
+    lassign [dict get $bump_of $key] bump_x bump_y
+  } else {
+    # A point that the floorplan does not list is judged against the nearest bump of its net.
+    set best ""
+    dict for {planned_key centre} $bump_of {
+      if {[lindex $planned_key 0] ne $net} continue
+      set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance {*}$centre] }
+    }
+    if {$best eq ""} { lappend off_pad "$net ($x, $y) with no bump of its net"; continue }
+    lassign $best distance bump_x bump_y
+  }
+  if {abs($x - $bump_x) > $target_pad_half - $feed_half + 1e-6 || abs($y - $bump_y) > $target_pad_half - $feed_half + 1e-6} {
+    lappend off_pad "$net ($x, $y) of the bump at ($bump_x, $bump_y)"
+  }
+  set over [expr {$bump_x > $slice_left && $bump_x < $slice_right && $bump_y > $stack_bottom && $bump_y < $stack_top}]
+  if {$bump_y < $stack_bottom} {
     set strip south
-  } elseif {$y > $stack_top} {
+  } elseif {$bump_y > $stack_top} {
     set strip north
-  } elseif {$x < $slice_left} {
+  } elseif {$bump_x < $slice_left} {
     set strip west
-  } elseif {$x > $slice_right} {
+  } elseif {$bump_x > $slice_right} {
     set strip east
   } else {
     set strip slices
   }
-  dict incr counts "$net $strip"
+  if {![dict exists $bumps_seen "$bump_x $bump_y"]} {
+    dict set bumps_seen "$bump_x $bump_y" $net
+    dict incr counts "$net $strip"
+    if {$net eq "VDD" && $strip in {north south}} { dict lappend rows $strip $bump_y }
+  } elseif {[dict get $bumps_seen "$bump_x $bump_y"] ne $net} {
+    lappend misplaced "two nets at the bump ($bump_x, $bump_y)"
+  }
   if {($net eq "VDD_PC" && !$over) || ($net eq "VDD" && $over)} { lappend misplaced "$net ($x, $y)" }
-  if {$net eq "VDD" && $strip in {north south}} { dict lappend rows $strip $y }
   set found 0
   set point_x [expr {round($x * $dbu)}]
   set point_y [expr {round($y * $dbu)}]
@@ -177,18 +221,6 @@ foreach {net layer x y} $sources {
   }
   if {!$found} { lappend off_strap "$net ($x, $y)" }
 }
-set planned {}
-set channel [open $build/bumps.tsv]
-gets $channel
-while {[gets $channel line] >= 0} {
-  lassign [split $line \t] net layer x y
-  lappend planned [format "%s %s %.3f %.3f" $net $layer $x $y]
-}
-close $channel
-set configured {}
-foreach {net layer x y} $sources { lappend configured [format "%s %s %.3f %.3f" $net $layer $x $y] }
-result bumps_config [expr {[lsort $planned] eq [lsort $configured]}] \
-  "[llength $configured] sources in $config, [llength $planned] bumps in the floorplan"
 set missing {}
 foreach strip {west east north south} {
   set vdd [expr {[dict exists $counts "VDD $strip"] ? [dict get $counts "VDD $strip"] : 0}]
@@ -203,7 +235,9 @@ result bumps_strips [expr {[llength $sources] > 0 && ![llength $missing]}] \
 result bumps_nets [expr {![llength $misplaced]}] \
   [expr {[llength $misplaced] ? "wrong net for its place: [lrange $misplaced 0 5]" : "VDD_PC over the slices only"}]
 result bumps_straps [expr {![llength $off_strap]}] \
-  [expr {[llength $off_strap] ? "not on an M9 strap of its net: [lrange $off_strap 0 5]" : "every bump on its net's M9 strap"}]
+  [expr {[llength $off_strap] ? "not on an M9 strap of its net: [lrange $off_strap 0 5]" : "every feed point on its net's M9 strap"}]
+result bumps_pads [expr {[llength $configured] && ![llength $off_pad]}] \
+  [expr {[llength $off_pad] ? "feed square outside its pad: [lrange $off_pad 0 5]" : "every feed square inside its bump's pad"}]
 set thin {}
 foreach {strip low high} [list south [um [$die yMin]] $stack_bottom north $stack_top [um [$die yMax]]] {
   set room 0

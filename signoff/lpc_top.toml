@@ -124,31 +124,212 @@ to = ["u_axi.rq_entry"]
 reason = "with PENDING_ENTRIES = 4 the read slot is the two-bit pending-entry index, zero-extended in lpc_pending_table, and the slice ties rd_slot[3:2] low. The slice's timing view has no arc to these two pins, which are therefore taken as asynchronous starts"
 
 # BUMPS
-# One feed point for each bump, on the M9 strap of its net under the bump's pad, on the 50 um grid
-# that the floorplan sets (origin 8.0, 8.0 um). VDD_PC and VSS over the slices, VDD and VSS elsewhere.
+# Feed points written by the floorplan stage (flow/scripts/top_floorplan.tcl, build/lpc_top/bumps.toml),
+# on the 50 um bump grid from the origin (8.0, 8.0 um): VDD_PC and VSS over the slices, VDD and VSS
+# elsewhere. Each bump's 16 um pad joins the M9 strap of its net along its whole width, so a bump gives
+# nine points on that strap, 1.6 um apart and centred on the bump. scripts/check_top_floorplan.tcl
+# compares this table with the floorplan's points.
 [power]
 sources.VDD = [
-  ["M9", 4.400, 8.000], ["M9", 4.400, 108.000], ["M9", 4.400, 208.000], ["M9", 4.400, 308.000],
-  ["M9", 4.400, 408.000], ["M9", 4.400, 508.000], ["M9", 4.400, 608.000], ["M9", 104.400, 8.000],
-  ["M9", 104.400, 608.000], ["M9", 204.400, 8.000], ["M9", 204.400, 108.000], ["M9", 204.400, 208.000],
-  ["M9", 204.400, 308.000], ["M9", 204.400, 408.000], ["M9", 204.400, 508.000], ["M9", 204.400, 608.000],
+  ["M9", 4.400, 1.600], ["M9", 4.400, 3.200], ["M9", 4.400, 4.800],
+  ["M9", 4.400, 6.400], ["M9", 4.400, 8.000], ["M9", 4.400, 9.600],
+  ["M9", 4.400, 11.200], ["M9", 4.400, 12.800], ["M9", 4.400, 14.400],
+  ["M9", 4.400, 101.600], ["M9", 4.400, 103.200], ["M9", 4.400, 104.800],
+  ["M9", 4.400, 106.400], ["M9", 4.400, 108.000], ["M9", 4.400, 109.600],
+  ["M9", 4.400, 111.200], ["M9", 4.400, 112.800], ["M9", 4.400, 114.400],
+  ["M9", 4.400, 201.600], ["M9", 4.400, 203.200], ["M9", 4.400, 204.800],
+  ["M9", 4.400, 206.400], ["M9", 4.400, 208.000], ["M9", 4.400, 209.600],
+  ["M9", 4.400, 211.200], ["M9", 4.400, 212.800], ["M9", 4.400, 214.400],
+  ["M9", 4.400, 301.600], ["M9", 4.400, 303.200], ["M9", 4.400, 304.800],
+  ["M9", 4.400, 306.400], ["M9", 4.400, 308.000], ["M9", 4.400, 309.600],
+  ["M9", 4.400, 311.200], ["M9", 4.400, 312.800], ["M9", 4.400, 314.400],
+  ["M9", 4.400, 401.600], ["M9", 4.400, 403.200], ["M9", 4.400, 404.800],
+  ["M9", 4.400, 406.400], ["M9", 4.400, 408.000], ["M9", 4.400, 409.600],
+  ["M9", 4.400, 411.200], ["M9", 4.400, 412.800], ["M9", 4.400, 414.400],
+  ["M9", 4.400, 501.600], ["M9", 4.400, 503.200], ["M9", 4.400, 504.800],
+  ["M9", 4.400, 506.400], ["M9", 4.400, 508.000], ["M9", 4.400, 509.600],
+  ["M9", 4.400, 511.200], ["M9", 4.400, 512.800], ["M9", 4.400, 514.400],
+  ["M9", 4.400, 601.600], ["M9", 4.400, 603.200], ["M9", 4.400, 604.800],
+  ["M9", 4.400, 606.400], ["M9", 4.400, 608.000], ["M9", 4.400, 609.600],
+  ["M9", 4.400, 611.200], ["M9", 4.400, 612.800], ["M9", 4.400, 614.400],
+  ["M9", 104.400, 1.600], ["M9", 104.400, 3.200], ["M9", 104.400, 4.800],
+  ["M9", 104.400, 6.400], ["M9", 104.400, 8.000], ["M9", 104.400, 9.600],
+  ["M9", 104.400, 11.200], ["M9", 104.400, 12.800], ["M9", 104.400, 14.400],
+  ["M9", 104.400, 601.600], ["M9", 104.400, 603.200], ["M9", 104.400, 604.800],
+  ["M9", 104.400, 606.400], ["M9", 104.400, 608.000], ["M9", 104.400, 609.600],
+  ["M9", 104.400, 611.200], ["M9", 104.400, 612.800], ["M9", 104.400, 614.400],
+  ["M9", 204.400, 1.600], ["M9", 204.400, 3.200], ["M9", 204.400, 4.800],
+  ["M9", 204.400, 6.400], ["M9", 204.400, 8.000], ["M9", 204.400, 9.600],
+  ["M9", 204.400, 11.200], ["M9", 204.400, 12.800], ["M9", 204.400, 14.400],
+  ["M9", 204.400, 101.600], ["M9", 204.400, 103.200], ["M9", 204.400, 104.800],
+  ["M9", 204.400, 106.400], ["M9", 204.400, 108.000], ["M9", 204.400, 109.600],
+  ["M9", 204.400, 111.200], ["M9", 204.400, 112.800], ["M9", 204.400, 114.400],
+  ["M9", 204.400, 201.600], ["M9", 204.400, 203.200], ["M9", 204.400, 204.800],
+  ["M9", 204.400, 206.400], ["M9", 204.400, 208.000], ["M9", 204.400, 209.600],
+  ["M9", 204.400, 211.200], ["M9", 204.400, 212.800], ["M9", 204.400, 214.400],
+  ["M9", 204.400, 301.600], ["M9", 204.400, 303.200], ["M9", 204.400, 304.800],
+  ["M9", 204.400, 306.400], ["M9", 204.400, 308.000], ["M9", 204.400, 309.600],
+  ["M9", 204.400, 311.200], ["M9", 204.400, 312.800], ["M9", 204.400, 314.400],
+  ["M9", 204.400, 401.600], ["M9", 204.400, 403.200], ["M9", 204.400, 404.800],
+  ["M9", 204.400, 406.400], ["M9", 204.400, 408.000], ["M9", 204.400, 409.600],
+  ["M9", 204.400, 411.200], ["M9", 204.400, 412.800], ["M9", 204.400, 414.400],
+  ["M9", 204.400, 501.600], ["M9", 204.400, 503.200], ["M9", 204.400, 504.800],
+  ["M9", 204.400, 506.400], ["M9", 204.400, 508.000], ["M9", 204.400, 509.600],
+  ["M9", 204.400, 511.200], ["M9", 204.400, 512.800], ["M9", 204.400, 514.400],
+  ["M9", 204.400, 601.600], ["M9", 204.400, 603.200], ["M9", 204.400, 604.800],
+  ["M9", 204.400, 606.400], ["M9", 204.400, 608.000], ["M9", 204.400, 609.600],
+  ["M9", 204.400, 611.200], ["M9", 204.400, 612.800], ["M9", 204.400, 614.400],
 ]
 sources.VDD_PC = [
-  ["M9", 61.600, 58.000], ["M9", 61.600, 158.000], ["M9", 61.600, 258.000], ["M9", 61.600, 358.000],
-  ["M9", 61.600, 458.000], ["M9", 61.600, 558.000], ["M9", 111.600, 108.000], ["M9", 111.600, 208.000],
-  ["M9", 111.600, 308.000], ["M9", 111.600, 408.000], ["M9", 111.600, 508.000], ["M9", 161.600, 58.000],
-  ["M9", 161.600, 158.000], ["M9", 161.600, 258.000], ["M9", 161.600, 358.000], ["M9", 161.600, 458.000],
-  ["M9", 161.600, 558.000],
+  ["M9", 61.600, 51.600], ["M9", 61.600, 53.200], ["M9", 61.600, 54.800],
+  ["M9", 61.600, 56.400], ["M9", 61.600, 58.000], ["M9", 61.600, 59.600],
+  ["M9", 61.600, 61.200], ["M9", 61.600, 62.800], ["M9", 61.600, 64.400],
+  ["M9", 61.600, 151.600], ["M9", 61.600, 153.200], ["M9", 61.600, 154.800],
+  ["M9", 61.600, 156.400], ["M9", 61.600, 158.000], ["M9", 61.600, 159.600],
+  ["M9", 61.600, 161.200], ["M9", 61.600, 162.800], ["M9", 61.600, 164.400],
+  ["M9", 61.600, 251.600], ["M9", 61.600, 253.200], ["M9", 61.600, 254.800],
+  ["M9", 61.600, 256.400], ["M9", 61.600, 258.000], ["M9", 61.600, 259.600],
+  ["M9", 61.600, 261.200], ["M9", 61.600, 262.800], ["M9", 61.600, 264.400],
+  ["M9", 61.600, 351.600], ["M9", 61.600, 353.200], ["M9", 61.600, 354.800],
+  ["M9", 61.600, 356.400], ["M9", 61.600, 358.000], ["M9", 61.600, 359.600],
+  ["M9", 61.600, 361.200], ["M9", 61.600, 362.800], ["M9", 61.600, 364.400],
+  ["M9", 61.600, 451.600], ["M9", 61.600, 453.200], ["M9", 61.600, 454.800],
+  ["M9", 61.600, 456.400], ["M9", 61.600, 458.000], ["M9", 61.600, 459.600],
+  ["M9", 61.600, 461.200], ["M9", 61.600, 462.800], ["M9", 61.600, 464.400],
+  ["M9", 61.600, 551.600], ["M9", 61.600, 553.200], ["M9", 61.600, 554.800],
+  ["M9", 61.600, 556.400], ["M9", 61.600, 558.000], ["M9", 61.600, 559.600],
+  ["M9", 61.600, 561.200], ["M9", 61.600, 562.800], ["M9", 61.600, 564.400],
+  ["M9", 111.600, 101.600], ["M9", 111.600, 103.200], ["M9", 111.600, 104.800],
+  ["M9", 111.600, 106.400], ["M9", 111.600, 108.000], ["M9", 111.600, 109.600],
+  ["M9", 111.600, 111.200], ["M9", 111.600, 112.800], ["M9", 111.600, 114.400],
+  ["M9", 111.600, 201.600], ["M9", 111.600, 203.200], ["M9", 111.600, 204.800],
+  ["M9", 111.600, 206.400], ["M9", 111.600, 208.000], ["M9", 111.600, 209.600],
+  ["M9", 111.600, 211.200], ["M9", 111.600, 212.800], ["M9", 111.600, 214.400],
+  ["M9", 111.600, 301.600], ["M9", 111.600, 303.200], ["M9", 111.600, 304.800],
+  ["M9", 111.600, 306.400], ["M9", 111.600, 308.000], ["M9", 111.600, 309.600],
+  ["M9", 111.600, 311.200], ["M9", 111.600, 312.800], ["M9", 111.600, 314.400],
+  ["M9", 111.600, 401.600], ["M9", 111.600, 403.200], ["M9", 111.600, 404.800],
+  ["M9", 111.600, 406.400], ["M9", 111.600, 408.000], ["M9", 111.600, 409.600],
+  ["M9", 111.600, 411.200], ["M9", 111.600, 412.800], ["M9", 111.600, 414.400],
+  ["M9", 111.600, 501.600], ["M9", 111.600, 503.200], ["M9", 111.600, 504.800],
+  ["M9", 111.600, 506.400], ["M9", 111.600, 508.000], ["M9", 111.600, 509.600],
+  ["M9", 111.600, 511.200], ["M9", 111.600, 512.800], ["M9", 111.600, 514.400],
+  ["M9", 161.600, 51.600], ["M9", 161.600, 53.200], ["M9", 161.600, 54.800],
+  ["M9", 161.600, 56.400], ["M9", 161.600, 58.000], ["M9", 161.600, 59.600],
+  ["M9", 161.600, 61.200], ["M9", 161.600, 62.800], ["M9", 161.600, 64.400],
+  ["M9", 161.600, 151.600], ["M9", 161.600, 153.200], ["M9", 161.600, 154.800],
+  ["M9", 161.600, 156.400], ["M9", 161.600, 158.000], ["M9", 161.600, 159.600],
+  ["M9", 161.600, 161.200], ["M9", 161.600, 162.800], ["M9", 161.600, 164.400],
+  ["M9", 161.600, 251.600], ["M9", 161.600, 253.200], ["M9", 161.600, 254.800],
+  ["M9", 161.600, 256.400], ["M9", 161.600, 258.000], ["M9", 161.600, 259.600],
+  ["M9", 161.600, 261.200], ["M9", 161.600, 262.800], ["M9", 161.600, 264.400],
+  ["M9", 161.600, 351.600], ["M9", 161.600, 353.200], ["M9", 161.600, 354.800],
+  ["M9", 161.600, 356.400], ["M9", 161.600, 358.000], ["M9", 161.600, 359.600],
+  ["M9", 161.600, 361.200], ["M9", 161.600, 362.800], ["M9", 161.600, 364.400],
+  ["M9", 161.600, 451.600], ["M9", 161.600, 453.200], ["M9", 161.600, 454.800],
+  ["M9", 161.600, 456.400], ["M9", 161.600, 458.000], ["M9", 161.600, 459.600],
+  ["M9", 161.600, 461.200], ["M9", 161.600, 462.800], ["M9", 161.600, 464.400],
+  ["M9", 161.600, 551.600], ["M9", 161.600, 553.200], ["M9", 161.600, 554.800],
+  ["M9", 161.600, 556.400], ["M9", 161.600, 558.000], ["M9", 161.600, 559.600],
+  ["M9", 161.600, 561.200], ["M9", 161.600, 562.800], ["M9", 161.600, 564.400],
 ]
 sources.VSS = [
-  ["M9", 8.000, 58.000], ["M9", 8.000, 158.000], ["M9", 8.000, 258.000], ["M9", 8.000, 358.000],
-  ["M9", 8.000, 458.000], ["M9", 8.000, 558.000], ["M9", 58.000, 8.000], ["M9", 58.000, 108.000],
-  ["M9", 58.000, 208.000], ["M9", 58.000, 308.000], ["M9", 58.000, 408.000], ["M9", 58.000, 508.000],
-  ["M9", 58.000, 608.000], ["M9", 108.000, 58.000], ["M9", 108.000, 158.000], ["M9", 108.000, 258.000],
-  ["M9", 108.000, 358.000], ["M9", 108.000, 458.000], ["M9", 108.000, 558.000], ["M9", 158.000, 8.000],
-  ["M9", 158.000, 108.000], ["M9", 158.000, 208.000], ["M9", 158.000, 308.000], ["M9", 158.000, 408.000],
-  ["M9", 158.000, 508.000], ["M9", 158.000, 608.000], ["M9", 208.000, 58.000], ["M9", 208.000, 158.000],
-  ["M9", 208.000, 258.000], ["M9", 208.000, 358.000], ["M9", 208.000, 458.000], ["M9", 208.000, 558.000],
+  ["M9", 8.000, 51.600], ["M9", 8.000, 53.200], ["M9", 8.000, 54.800],
+  ["M9", 8.000, 56.400], ["M9", 8.000, 58.000], ["M9", 8.000, 59.600],
+  ["M9", 8.000, 61.200], ["M9", 8.000, 62.800], ["M9", 8.000, 64.400],
+  ["M9", 8.000, 151.600], ["M9", 8.000, 153.200], ["M9", 8.000, 154.800],
+  ["M9", 8.000, 156.400], ["M9", 8.000, 158.000], ["M9", 8.000, 159.600],
+  ["M9", 8.000, 161.200], ["M9", 8.000, 162.800], ["M9", 8.000, 164.400],
+  ["M9", 8.000, 251.600], ["M9", 8.000, 253.200], ["M9", 8.000, 254.800],
+  ["M9", 8.000, 256.400], ["M9", 8.000, 258.000], ["M9", 8.000, 259.600],
+  ["M9", 8.000, 261.200], ["M9", 8.000, 262.800], ["M9", 8.000, 264.400],
+  ["M9", 8.000, 351.600], ["M9", 8.000, 353.200], ["M9", 8.000, 354.800],
+  ["M9", 8.000, 356.400], ["M9", 8.000, 358.000], ["M9", 8.000, 359.600],
+  ["M9", 8.000, 361.200], ["M9", 8.000, 362.800], ["M9", 8.000, 364.400],
+  ["M9", 8.000, 451.600], ["M9", 8.000, 453.200], ["M9", 8.000, 454.800],
+  ["M9", 8.000, 456.400], ["M9", 8.000, 458.000], ["M9", 8.000, 459.600],
+  ["M9", 8.000, 461.200], ["M9", 8.000, 462.800], ["M9", 8.000, 464.400],
+  ["M9", 8.000, 551.600], ["M9", 8.000, 553.200], ["M9", 8.000, 554.800],
+  ["M9", 8.000, 556.400], ["M9", 8.000, 558.000], ["M9", 8.000, 559.600],
+  ["M9", 8.000, 561.200], ["M9", 8.000, 562.800], ["M9", 8.000, 564.400],
+  ["M9", 58.000, 1.600], ["M9", 58.000, 3.200], ["M9", 58.000, 4.800],
+  ["M9", 58.000, 6.400], ["M9", 58.000, 8.000], ["M9", 58.000, 9.600],
+  ["M9", 58.000, 11.200], ["M9", 58.000, 12.800], ["M9", 58.000, 14.400],
+  ["M9", 58.000, 101.600], ["M9", 58.000, 103.200], ["M9", 58.000, 104.800],
+  ["M9", 58.000, 106.400], ["M9", 58.000, 108.000], ["M9", 58.000, 109.600],
+  ["M9", 58.000, 111.200], ["M9", 58.000, 112.800], ["M9", 58.000, 114.400],
+  ["M9", 58.000, 201.600], ["M9", 58.000, 203.200], ["M9", 58.000, 204.800],
+  ["M9", 58.000, 206.400], ["M9", 58.000, 208.000], ["M9", 58.000, 209.600],
+  ["M9", 58.000, 211.200], ["M9", 58.000, 212.800], ["M9", 58.000, 214.400],
+  ["M9", 58.000, 301.600], ["M9", 58.000, 303.200], ["M9", 58.000, 304.800],
+  ["M9", 58.000, 306.400], ["M9", 58.000, 308.000], ["M9", 58.000, 309.600],
+  ["M9", 58.000, 311.200], ["M9", 58.000, 312.800], ["M9", 58.000, 314.400],
+  ["M9", 58.000, 401.600], ["M9", 58.000, 403.200], ["M9", 58.000, 404.800],
+  ["M9", 58.000, 406.400], ["M9", 58.000, 408.000], ["M9", 58.000, 409.600],
+  ["M9", 58.000, 411.200], ["M9", 58.000, 412.800], ["M9", 58.000, 414.400],
+  ["M9", 58.000, 501.600], ["M9", 58.000, 503.200], ["M9", 58.000, 504.800],
+  ["M9", 58.000, 506.400], ["M9", 58.000, 508.000], ["M9", 58.000, 509.600],
+  ["M9", 58.000, 511.200], ["M9", 58.000, 512.800], ["M9", 58.000, 514.400],
+  ["M9", 58.000, 601.600], ["M9", 58.000, 603.200], ["M9", 58.000, 604.800],
+  ["M9", 58.000, 606.400], ["M9", 58.000, 608.000], ["M9", 58.000, 609.600],
+  ["M9", 58.000, 611.200], ["M9", 58.000, 612.800], ["M9", 58.000, 614.400],
+  ["M9", 108.000, 51.600], ["M9", 108.000, 53.200], ["M9", 108.000, 54.800],
+  ["M9", 108.000, 56.400], ["M9", 108.000, 58.000], ["M9", 108.000, 59.600],
+  ["M9", 108.000, 61.200], ["M9", 108.000, 62.800], ["M9", 108.000, 64.400],
+  ["M9", 108.000, 151.600], ["M9", 108.000, 153.200], ["M9", 108.000, 154.800],
+  ["M9", 108.000, 156.400], ["M9", 108.000, 158.000], ["M9", 108.000, 159.600],
+  ["M9", 108.000, 161.200], ["M9", 108.000, 162.800], ["M9", 108.000, 164.400],
+  ["M9", 108.000, 251.600], ["M9", 108.000, 253.200], ["M9", 108.000, 254.800],
+  ["M9", 108.000, 256.400], ["M9", 108.000, 258.000], ["M9", 108.000, 259.600],
+  ["M9", 108.000, 261.200], ["M9", 108.000, 262.800], ["M9", 108.000, 264.400],
+  ["M9", 108.000, 351.600], ["M9", 108.000, 353.200], ["M9", 108.000, 354.800],
+  ["M9", 108.000, 356.400], ["M9", 108.000, 358.000], ["M9", 108.000, 359.600],
+  ["M9", 108.000, 361.200], ["M9", 108.000, 362.800], ["M9", 108.000, 364.400],
+  ["M9", 108.000, 451.600], ["M9", 108.000, 453.200], ["M9", 108.000, 454.800],
+  ["M9", 108.000, 456.400], ["M9", 108.000, 458.000], ["M9", 108.000, 459.600],
+  ["M9", 108.000, 461.200], ["M9", 108.000, 462.800], ["M9", 108.000, 464.400],
+  ["M9", 108.000, 551.600], ["M9", 108.000, 553.200], ["M9", 108.000, 554.800],
+  ["M9", 108.000, 556.400], ["M9", 108.000, 558.000], ["M9", 108.000, 559.600],
+  ["M9", 108.000, 561.200], ["M9", 108.000, 562.800], ["M9", 108.000, 564.400],
+  ["M9", 158.000, 1.600], ["M9", 158.000, 3.200], ["M9", 158.000, 4.800],
+  ["M9", 158.000, 6.400], ["M9", 158.000, 8.000], ["M9", 158.000, 9.600],
+  ["M9", 158.000, 11.200], ["M9", 158.000, 12.800], ["M9", 158.000, 14.400],
+  ["M9", 158.000, 101.600], ["M9", 158.000, 103.200], ["M9", 158.000, 104.800],
+  ["M9", 158.000, 106.400], ["M9", 158.000, 108.000], ["M9", 158.000, 109.600],
+  ["M9", 158.000, 111.200], ["M9", 158.000, 112.800], ["M9", 158.000, 114.400],
+  ["M9", 158.000, 201.600], ["M9", 158.000, 203.200], ["M9", 158.000, 204.800],
+  ["M9", 158.000, 206.400], ["M9", 158.000, 208.000], ["M9", 158.000, 209.600],
+  ["M9", 158.000, 211.200], ["M9", 158.000, 212.800], ["M9", 158.000, 214.400],
+  ["M9", 158.000, 301.600], ["M9", 158.000, 303.200], ["M9", 158.000, 304.800],
+  ["M9", 158.000, 306.400], ["M9", 158.000, 308.000], ["M9", 158.000, 309.600],
+  ["M9", 158.000, 311.200], ["M9", 158.000, 312.800], ["M9", 158.000, 314.400],
+  ["M9", 158.000, 401.600], ["M9", 158.000, 403.200], ["M9", 158.000, 404.800],
+  ["M9", 158.000, 406.400], ["M9", 158.000, 408.000], ["M9", 158.000, 409.600],
+  ["M9", 158.000, 411.200], ["M9", 158.000, 412.800], ["M9", 158.000, 414.400],
+  ["M9", 158.000, 501.600], ["M9", 158.000, 503.200], ["M9", 158.000, 504.800],
+  ["M9", 158.000, 506.400], ["M9", 158.000, 508.000], ["M9", 158.000, 509.600],
+  ["M9", 158.000, 511.200], ["M9", 158.000, 512.800], ["M9", 158.000, 514.400],
+  ["M9", 158.000, 601.600], ["M9", 158.000, 603.200], ["M9", 158.000, 604.800],
+  ["M9", 158.000, 606.400], ["M9", 158.000, 608.000], ["M9", 158.000, 609.600],
+  ["M9", 158.000, 611.200], ["M9", 158.000, 612.800], ["M9", 158.000, 614.400],
+  ["M9", 208.000, 51.600], ["M9", 208.000, 53.200], ["M9", 208.000, 54.800],
+  ["M9", 208.000, 56.400], ["M9", 208.000, 58.000], ["M9", 208.000, 59.600],
+  ["M9", 208.000, 61.200], ["M9", 208.000, 62.800], ["M9", 208.000, 64.400],
+  ["M9", 208.000, 151.600], ["M9", 208.000, 153.200], ["M9", 208.000, 154.800],
+  ["M9", 208.000, 156.400], ["M9", 208.000, 158.000], ["M9", 208.000, 159.600],
+  ["M9", 208.000, 161.200], ["M9", 208.000, 162.800], ["M9", 208.000, 164.400],
+  ["M9", 208.000, 251.600], ["M9", 208.000, 253.200], ["M9", 208.000, 254.800],
+  ["M9", 208.000, 256.400], ["M9", 208.000, 258.000], ["M9", 208.000, 259.600],
+  ["M9", 208.000, 261.200], ["M9", 208.000, 262.800], ["M9", 208.000, 264.400],
+  ["M9", 208.000, 351.600], ["M9", 208.000, 353.200], ["M9", 208.000, 354.800],
+  ["M9", 208.000, 356.400], ["M9", 208.000, 358.000], ["M9", 208.000, 359.600],
+  ["M9", 208.000, 361.200], ["M9", 208.000, 362.800], ["M9", 208.000, 364.400],
+  ["M9", 208.000, 451.600], ["M9", 208.000, 453.200], ["M9", 208.000, 454.800],
+  ["M9", 208.000, 456.400], ["M9", 208.000, 458.000], ["M9", 208.000, 459.600],
+  ["M9", 208.000, 461.200], ["M9", 208.000, 462.800], ["M9", 208.000, 464.400],
+  ["M9", 208.000, 551.600], ["M9", 208.000, 553.200], ["M9", 208.000, 554.800],
+  ["M9", 208.000, 556.400], ["M9", 208.000, 558.000], ["M9", 208.000, 559.600],
+  ["M9", 208.000, 561.200], ["M9", 208.000, 562.800], ["M9", 208.000, 564.400],
 ]
 
 [[macro]]

@@ -75,14 +75,34 @@ clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf 
   -no_insertion_delay
 
 # REGFILE CLOCKS ON
-# Each regfile clock pin joins the leaf net of the nearest tree buffer that clocks flops.
+# Each regfile's two clock pins (25 fF each) get a leaf buffer of their own, fed from the net that feeds
+# the nearest tree buffer that clocks flops, so that they sit at the same depth of the tree as that
+# buffer's flops. Hung on that leaf itself, they took its 20 or so flops to 90 ps of clock slew at the
+# typical corner, against a limit of 60 ps, in the first sign-off.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} continue
   lappend leaves $inst
 }
+set regfile_insts {}
 foreach iterm $regfile_pins {
-  lassign [$iterm getAvgXY] found x y
+  set inst [$iterm getInst]
+  if {$inst ni $regfile_insts} { lappend regfile_insts $inst }
+}
+set index 0
+foreach regfile $regfile_insts {
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $regfile_pins {
+    if {[$iterm getInst] ne $regfile} continue
+    lappend pins $iterm
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
   set best ""
   foreach leaf $leaves {
     lassign [$leaf getLocation] leaf_x leaf_y
@@ -90,9 +110,19 @@ foreach iterm $regfile_pins {
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
   }
   lassign $best distance leaf
-  $iterm connect [[$leaf findITerm Y] getNet]
-  puts [format "REGFILE %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "clock_regfile_$index"]
+  set net [odb::dbNet_create $block "clock_regfile_${index}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins { $iterm connect $net }
+  # Just west of the regfile's halo, level with its clock pins; detailed placement makes it legal.
+  set width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {[[$regfile getBBox] xMin] - round(0.6 * $dbu) - $width}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "REGFILE %s clocks on %s, fed beside %s, %.1f um away" [$regfile getName] [$buffer getName] \
     [$leaf getName] [expr {double($distance) / $dbu}]]
+  incr index
 }
 
 # SLICE CLOCK GATES ON

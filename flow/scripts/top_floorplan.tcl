@@ -10,6 +10,13 @@ link_design lpc_top
 read_sdc $::env(TOP_SDC)
 source $::env(FLOW_SCRIPTS)/top_rc.tcl
 
+# TIES
+# One tie cell for each load. A single TIEHIx1 drove 290 pins (the synchronizers' SETN pins, the
+# regfiles' write masks and 33 buffers) with 28.3 ns of slew at the slow corner in the first sign-off.
+# Placement puts each tie beside its load.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
@@ -128,24 +135,45 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # An M4 pin on the west or east edge keeps off the rails' rows: the grid's M2-M5 via stacks put an M4
 # pad on every rail under the first M5 straps, 0.03 um from the pin's end, and the router found no way
 # out of a pin on a rail's track (shorts to VDD on M4 at x = 0.52 um in the first detailed route).
+# An M6 pin on the west or east edge keeps off the M6 straps' tracks: the straps start 0.03 um from the
+# pin's end, and a pin on a strap's track (scan_in[10] at y = 238.48 um) was shorted to VDD there in
+# the first sign-off's LVS. Its centre stays a strap's half width, its own half width and a spacing
+# (0.032 um) from each strap's centre.
+proc on_rail {layer coordinate} {
+  if {$layer eq "M4"} {
+    set rail [expr {round($coordinate / 0.27) * 0.27}]
+    return [expr {abs($coordinate - $rail) < 0.07}]
+  }
+  if {$layer eq "M6"} {
+    set core_y 0.27
+    set clearance [expr {$::m6_strap_width / 2.0 + 0.016 + 0.032}]
+    foreach centre [list [expr {$core_y + $::m6_strap_offset}] \
+                         [expr {$core_y + $::m6_strap_offset + $::m6_strap_width + $::m6_strap_spacing}]] {
+      set phase [expr {fmod($coordinate - $centre, $::m6_strap_pitch)}]
+      if {$phase < 0} { set phase [expr {$phase + $::m6_strap_pitch}] }
+      if {min($phase, $::m6_strap_pitch - $phase) < $clearance} { return 1 }
+    }
+    return 0
+  }
+  return 0
+}
 proc place_edge {pins side layer from to} {
   set tracks {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}}
   lassign [dict get $tracks $layer] offset track width
   set pitch [expr {($to - $from) / [llength $pins]}]
   set position [expr {$from + $pitch / 2.0}]
-  set clear_rails [expr {$layer eq "M4" && $side in {west east}}]
+  set clear_rails [expr {$layer in {M4 M6} && $side in {west east}}]
   set used {}
   foreach pin $pins {
     set coordinate [expr {$offset + round(($position - $offset) / $track) * $track}]
     if {$clear_rails} {
-      # Nearest free track whose centre lies at least 0.07 um from a rail (0.27 um row pitch).
-      foreach step {0 1 -1 2 -2 3 -3} {
+      # Nearest free track off the rails (M4) or the straps (M6).
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
         set candidate [expr {$coordinate + $step * $track}]
-        set rail [expr {round($candidate / 0.27) * 0.27}]
-        if {abs($candidate - $rail) >= 0.07 && [format %.3f $candidate] ni $used} break
+        if {![on_rail $layer $candidate] && [format %.3f $candidate] ni $used} break
       }
-      if {abs($candidate - $rail) < 0.07 || [format %.3f $candidate] in $used} {
-        error "no free M4 track beside the rails for $pin near $coordinate"
+      if {[on_rail $layer $candidate] || [format %.3f $candidate] in $used} {
+        error "no free $layer track beside the rails for $pin near $coordinate"
       }
       set coordinate $candidate
       lappend used [format %.3f $coordinate]
@@ -337,11 +365,16 @@ puts "LINK 288 bits: stage 1 flops, inverters, repeaters and stage 2 flops place
 
 # BUMPS
 # Checkerboard on the bump grid: VDD_PC and VSS over the slices, VDD and VSS elsewhere. Each bump
-# feeds the M9 strap of its own net under its pad, and sign-off uses the list as the supply sources.
+# feeds the M9 strap of its own net under its pad, and sign-off uses the points as the supply sources.
+# A bump's pad is 16 um square and joins its strap along the whole 16 um that it covers, so a bump
+# gives nine feed points on its strap, one strap width (1.6 um, the side of sign-off's feed square)
+# apart and centred on the bump. One point a bump would feed the strap through 1.6 um of its length.
 set strap_offset 3.6
+set feed_step 1.6
+set feed_points 9
 set sources {}
 set bumps [open $build/bumps.tsv w]
-puts $bumps "net\tlayer\tx\ty\tstrip"
+puts $bumps "net\tlayer\tx\ty\tstrip\tbump_x\tbump_y"
 for {set column 0} {$column < $bump_columns} {incr column} {
   for {set row 0} {$row < $bump_rows} {incr row} {
     set x [expr {$bump_x0 + $column * $bump_pitch}]
@@ -368,8 +401,11 @@ for {set column 0} {$column < $bump_columns} {incr column} {
     } else {
       set strip slices
     }
-    puts $bumps [format "%s\tM9\t%.3f\t%.3f\t%s" $net $strap_x $y $strip]
-    dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $y]
+    for {set point 0} {$point < $feed_points} {incr point} {
+      set feed_y [expr {$y + ($point - ($feed_points - 1) / 2) * $feed_step}]
+      puts $bumps [format "%s\tM9\t%.3f\t%.3f\t%s\t%.3f\t%.3f" $net $strap_x $feed_y $strip $x $y]
+      dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $feed_y]
+    }
   }
 }
 close $bumps
@@ -379,8 +415,8 @@ set fragment [open $build/bumps.toml w]
 foreach net {VDD VDD_PC VSS} {
   puts $fragment "sources.$net = \["
   set points [dict get $sources $net]
-  for {set index 0} {$index < [llength $points]} {incr index 4} {
-    puts $fragment "  [join [lrange $points $index [expr {$index + 3}]] {, }],"
+  for {set index 0} {$index < [llength $points]} {incr index 3} {
+    puts $fragment "  [join [lrange $points $index [expr {$index + 2}]] {, }],"
   }
   puts $fragment "\]"
 }

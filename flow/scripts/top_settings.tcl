@@ -12,5 +12,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
 
+# POWER GRID
+# M6 straps of VDD and VSS, used by the grid and by the floorplan, which keeps the M6 edge pins off them.
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+
 # FILL
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
