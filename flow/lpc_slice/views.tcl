@@ -33,34 +33,16 @@ if {$corner ne "slow"} { exit }
 # pin is cut out of its layer's obstruction with three minimum spacings around it, which is the wide-metal
 # spacing that the obstruction itself is held to (0.072 um on M4 and M6); with one spacing the router found
 # no access point. A top wire can then reach the pin only along its own track.
-# M7 is closed along each pin edge, from the outline to the ends of the slice's own M6 straps (1.08 um).
-# The slice has no M7, but every via down from there lands on its pin wiring, and the top's global router
-# put the edge pins' layer changes into the routing cell that straddles the outline. The detailed router
-# then dropped stacks from M7 onto M6, M5 and M4 inside the slice (shorts and spacing at the edges).
 write_abstract_lef -bloat_occupied_layers $build/$views/lpc_slice.lef
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
-set die [$block getDieArea]
-set strap_west [$die xMax]
-set strap_east [$die xMin]
 set cuts {}
-set pin_edges {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set strap_west [expr {min($strap_west, [$box xMin])}]
-        set strap_east [expr {max($strap_east, [$box xMax])}]
-      }
-    }
-    continue
-  }
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[$box xMin] == [$die xMin]} { dict set pin_edges west 1 }
-      if {[$box xMax] == [$die xMax]} { dict set pin_edges east 1 }
       set layer [[$box getTechLayer] getName]
       set space [expr {3 * [[$tech findLayer $layer] getSpacing]}]
       dict lappend cuts $layer [list [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
@@ -95,7 +77,6 @@ set output {}
 set in_obs 0
 set layer ""
 set carved 0
-set bands 0
 foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
   if {$in_obs && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
@@ -111,20 +92,11 @@ foreach line $lines {
     incr carved [llength [dict get $cuts $layer]]
     continue
   }
-  if {$in_obs && [regexp {^\s*END\s*$} $line]} {
-    set in_obs 0
-    lappend output "    LAYER M7 ;"
-    foreach {edge x0 x1} [list west [$die xMin] $strap_west east $strap_east [$die xMax]] {
-      if {![dict exists $pin_edges $edge]} continue
-      lappend output [format "     RECT  %s ;" [join [lmap value [list $x0 [$die yMin] $x1 [$die yMax]] {expr {double($value) / $dbu}}] " "]]
-      incr bands
-    }
-  }
+  if {[regexp {^\s*END\s*$} $line]} { set in_obs 0 }
   lappend output $line
 }
 if {!$carved} { error "no signal pin was cut out of the abstract's obstructions" }
-if {!$bands} { error "no M7 band was put along the slice's pin edges" }
 set file [open $build/$views/lpc_slice.lef w]
 puts -nonewline $file [join $output "\n"]
 close $file
-puts "ABSTRACT $carved signal pin shapes cut out of the obstructions, M7 closed along $bands pin edges"
+puts "ABSTRACT $carved signal pin shapes cut out of the obstructions"
