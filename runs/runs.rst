@@ -189,6 +189,16 @@ before routing. Area is the placed instance area, macros included.
      - 110 router violations; 28 DRC markers, 2 LVS shorts
      - 5,050 (top cells)
      - `lpc_top_eco <lpc_top_eco.rst>`__, `lpc_top_signoff <lpc_top_signoff.rst>`__, `make_signoff <make_signoff.rst>`__
+   * - lpc_top development build (slice of c5fd8d5): a tie cell per load, regfile clock leaves, M6 edge pins off the straps, nine feed points a bump; whole sign-off run
+     - c9cd609
+     - final, GDS, sign-off
+     - -222.7 (sign-off, SS)
+     - -7,658 (sign-off, SS)
+     - +2.6 ps (FF)
+     - 0 (global route)
+     - 91 router violations; 8 DRC markers, 5 LVS shorts
+     - 5,036 (top cells)
+     - `lpc_top_ties_clocks <lpc_top_ties_clocks.rst>`__
 
 Bench
 -----

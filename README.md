@@ -16,8 +16,8 @@ request pins west and memory pins east.
 
 ![lpc_top routed](doc/images/lpc_top_routed.png)
 
-`lpc_top` after detailed routing, ECO and fill, from `make signoff` at c5fd8d5
-(`runs/lpc_top_signoff.rst`): the column of four slices with the link bus on M7 over them, the four
+`lpc_top` after detailed routing, ECO and fill, from the development build at c9cd609
+(`runs/lpc_top_ties_clocks.rst`): the column of four slices with the link bus on M7 over them, the four
 regfiles in the east strip, and the west and east strips of top logic under the filler cells. The placed top is in `doc/images/lpc_top_placed.png`.
 
 ## Targets and results
@@ -27,8 +27,10 @@ figure is an estimate. Figures marked "make signoff" come from `make signoff` (`
 it ran to the end in a clean clone at 10e1509, and again at c5fd8d5 in a second clone whose build folder
 was a copy of the first's, so that the stamps kept the slice's layout (flow scripts of 6df0a6c, views of
 e67e8f1) and the top's stages to fill (e67e8f1), and the top's ECO, views, GDS, both sign-off runs and the
-own scripts ran at c5fd8d5. The figures are those of the run at c5fd8d5 (slice run:
-`runs/lpc_slice_signoff.rst`; top run: `runs/lpc_top_signoff.rst`). Nothing is signed off yet.
+own scripts ran at c5fd8d5. The slice's figures are those of that run (`runs/lpc_slice_signoff.rst`).
+The top's figures marked "top run" come from a later development build of the top at c9cd609, from its
+floorplan to its sign-off run, on the slice of c5fd8d5 (`runs/lpc_top_ties_clocks.rst`); the own scripts,
+IR maps and flat timing were run again on that build. Nothing is signed off yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,29 +48,29 @@ own scripts ran at c5fd8d5. The figures are those of the run at c5fd8d5 (slice r
 | slice static IR, VDD and VSS | at most 0.6% | VDD 0.734% (miss, 5.14 mV at a clock buffer above the SRAMs), VSS passes | make signoff, slice run |
 | slice power at TT, workload | | 39.9 mW (28.7 mW SRAMs, estimate) | make signoff, slice run |
 | slice final netlist against the RTL (`rtl`, `equiv`) | pass | pass | make signoff, slice run |
-| top detailed route | 0 violations | route stage 115 after pass 12; ECO 110 after pass 12 | make signoff, `runs/lpc_top_route.rst`, `runs/lpc_top_eco.rst` |
-| top setup slack, func, SS / TT / FF | at least 0 | -206.0 / +115.2 / +174.8 ps (50 endpoints at SS); -93.6 ps on the flow's extraction before the ECO, +13.5 ps at global route | make signoff, top run |
-| top setup slack, shift, SS / TT / FF | at least 0 | +1,006.8 / +1,041.0 / +1,059.5 ps | make signoff, top run |
-| top hold slack, func and shift, SS / TT / FF | at least 0 | +25.7 / +15.4 / +4.8 ps | make signoff, top run |
-| top clocks: latency (clk, SS), skew, port skew, clock slew (TT) | as the limits | 591.3 ps, 123.4 ps, 56.8 ps, 90.3 ps (limit 60, miss on 80 pins) | make signoff, top run |
-| top slew and capacitance | Liberty and SDC limits | 441 pins over 320 ps at SS (a tie cell drives 290 pins, 28.3 ns); capacitance passes | make signoff, top run |
-| top LVS | clean | 2 shorts: scan_in[10] to VDD at its die-edge pin, four nets on M7 at the slice's east edge | make signoff, top run |
-| top DRC (deck on 273 of 1,364 windows) | clean | 28: M7.S.1 (26) at the slice's east edge, M6.AUX.3 (2) at a die-edge pin | make signoff, top run |
-| top static IR, VDD / VSS / VDD_PC | at most 1.8% | 2.58% / 2.33% / 2.75% (top's own run); with the slices' own drop added, VSS 2.83%, VDD_PC 3.48% | make signoff, top run and `ir-maps` |
-| top power at TT, workload | | 200.2 mW (slices at 39.88 mW each; regfiles estimate) | make signoff, top run |
-| top function, structure, crossings, equivalence, gate simulation | pass | pass | make signoff, top run |
+| top detailed route | 0 violations | route stage 93 after pass 12; ECO 91 after pass 12 | top run, `runs/lpc_top_ties_clocks.rst` |
+| top setup slack, func, SS / TT / FF | at least 0 | -222.7 / +117.4 / +241.0 ps (240 endpoints at SS); -146.1 ps on the flow's extraction before the ECO, +29.7 ps at global route | top run |
+| top setup slack, shift, SS / TT / FF | at least 0 | +1,050.8 / +1,079.5 / +1,095.7 ps | top run |
+| top hold slack, func and shift, SS / TT / FF | at least 0 | +30.4 / +16.2 / +2.6 ps | top run |
+| top clocks: latency (clk, SS), skew, port skew, clock slew (TT) | as the limits | port skew 45.7 ps (SS), clock slew 29.5 ps (TT); every clock item passes | top run |
+| top slew and capacitance | Liberty and SDC limits | 230 pins over 320 ps at SS (65 at TT, 60 at FF), worst 824.6 ps on long nets after the ECO; the tie net is split; capacitance passes | top run |
+| top LVS | clean | 5 shorts: four on M7 at the slices' east edge, one to VDD on M3 at (189.6, 184.1 um) | top run |
+| top DRC (deck on 273 of 1,364 windows) | clean | 8: M7.S.1 at the slices' east edge | top run |
+| top static IR, VDD / VSS / VDD_PC | at most 1.8% | 2.40% / pass / 2.12% (nine feed points a bump); with the slices' own drop added, VSS 2.20%, VDD_PC 2.85% | top run and `ir-maps` |
+| top power at TT, workload | | 200.05 mW (slices at 39.88 mW each; regfiles estimate) | top run |
+| top function, structure, crossings, equivalence, gate simulation | pass | pass | top run |
 | scan chains | one domain each, at most 1,500 flops | 24 slice chains of 911 to 912, top clk 1,402 to 1,403, reg_clk 49 | `make slice-ci`, `make top-check` |
-| scan shift simulation, 29 chains | every pattern out equal | pass on the final netlists (3 patterns, up to 1,915 clocks) | make signoff, `scan-sim` (`runs/lpc_top_signoff.rst`) |
-| four-state reset simulation (Icarus) | no control output unknown | pass on the RTL and on the netlist with both resets and each alone | make signoff, `reset-sim` (`runs/reset_sim.rst` for the method) |
-| rail-off netlist simulation | no always-on bit unknown, no update lost | pass on the final netlists: 4,180 requests answered, 0 mismatches, 0 cycles with unknown always-on state, 0 unknown ports, 0 link errors | make signoff, `rail-off-sim` (`runs/rail_off_sim.rst` for the method) |
-| memory BIST in netlist simulation, 36 SRAMs | pass | pass on the final netlists | make signoff, `bist-sim` (`runs/bist_sim.rst` for the method) |
-| clamps once, cells on their rails | pass | pass: 1,348 clamps, every cell on its rail | make signoff, `clamp-check` on the final top |
-| SLVT share, channels | at most 25%, at most 12 um | 0% at both levels (36,343 top cells, 43,387 slice cells); widest channel 11.99 um | make signoff, `cell-check` on the final top |
+| scan shift simulation, 29 chains | every pattern out equal | pass on the final netlists (3 patterns, up to 1,915 clocks) | make signoff and the top run, `scan-sim` (`runs/lpc_top_signoff.rst`) |
+| four-state reset simulation (Icarus) | no control output unknown | pass on the RTL and on the netlist with both resets and each alone | make signoff and the top run, `reset-sim` (`runs/reset_sim.rst` for the method) |
+| rail-off netlist simulation | no always-on bit unknown, no update lost | pass on the final netlists: 4,180 requests answered, 0 mismatches, 0 cycles with unknown always-on state, 0 unknown ports, 0 link errors | make signoff and the top run, `rail-off-sim` (`runs/rail_off_sim.rst` for the method) |
+| memory BIST in netlist simulation, 36 SRAMs | pass | pass on the final netlists | make signoff and the top run, `bist-sim` (`runs/bist_sim.rst` for the method) |
+| clamps once, cells on their rails | pass | pass: 1,348 clamps, every cell on its rail | make signoff and the top run, `clamp-check` on the final top (both runs) |
+| SLVT share, channels | at most 25%, at most 12 um | 0% at both levels (36,298 top cells at c9cd609, 43,387 slice cells); widest channel 11.99 um | make signoff and the top run, `cell-check` on the final top (both runs) |
 | slice cells (sign-off bar 1.5 x 48,000) | 72,000 | 37,375 synthesized, 43,387 placed | make signoff, slice run |
 | top cells (sign-off bar 1.5 x 24,000) | 36,000 | 26,835 synthesized, 24,659 placed (buffers and ties aside) | make signoff, top run |
 | slice starting utilization, aspect ratio | 53%, at most 1.5 | 53.0%, 1.40 | `make slice-floorplan` |
 | die outline at RTL freeze | goal | slice 175.392 x 126.360 um (fixed in the floorplan; goal passes), top 216.000 x 616.140 um (133,086 um2) | `runs/rtl_freeze.rst`, slice sign-off run |
-| flat timing across the hierarchy, func and shift at SS and FF | pass | fail: setup -231.7 ps (func SS); func FF and both shift runs pass; hold +25.7 ps (SS), +2.6 ps (FF) | make signoff, `flat-timing` |
+| flat timing across the hierarchy, func and shift at SS and FF | pass | fail: setup -222.7 ps (func SS), hold -32.4 ps on input ports (func FF); both shift runs pass | top run, `flat-timing` |
 
 ## Status
 
@@ -91,17 +93,27 @@ written in a session of its own, the abstract with its signal pins cut out of th
 shift, four-state reset, rail-off, BIST, clamp and cell checks, each shown failing on a case under
 `tests/cases`, and all passing on the final netlists; flat timing and IR maps of both levels.
 
+A development build of the top at c9cd609 (`runs/lpc_top_ties_clocks.rst`), on the slice of c5fd8d5, fixed
+the tie net's fanout, the clock slew at TT, the LVS short at the die-edge pin `scan_in[10]` and the IR
+feed model (nine points a bump along its strap under the 16 um pad), and its sign-off run ended
+SIGNOFF OPEN with the rows of `signoff/pending` brought up to it.
+
 Open (each measured miss of a sign-off run is a row of `signoff/pending`):
-- Top ECO: setup reads -93.6 ps on the routed layout before the ECO and -206.0 ps after it. The ECO's
-  incremental global route leads the nets that its new and moved cells touch round the slice column
-  (15 nets, 3.1 mm more guide at c5fd8d5; 32 nets and -1,132.9 ps at 10e1509, where the route also put
-  17 nets on M8 across the straps). A full global route in the ECO did not converge (reverted). Why the
-  route finds no room beside the slices was not read from its congestion map (`runs/lpc_top_eco.rst`).
-- Top: a TIEHIx1 drives a constant net of 290 pins (28.3 ns of slew; the flow never splits tie fanout);
-  clock slew 90.3 ps on 80 pins of `u_axi` at TT; 2 LVS shorts and 126 router markers at the slices' pin
-  edges and one die-edge pin (`scan_in[10]` against the VDD rail); VDD, VSS and VDD_PC drop 2.58%, 2.33%
-  and 2.75% against 1.8%, the regfiles drawing from VDD bumps 100 um apart.
-- Flat timing reads setup 25.7 ps and hold 2.2 ps worse than the top's run through the slice's view.
+- Top setup: -222.7 ps at SS after the ECO, -146.1 ps on the routed layout before it, +29.7 ps at global
+  route. The ECO repairs on the route's SPEF, so the nets that it creates are judged on wire-load models
+  (EST-0027) and its repeaters come out driving 45 to 51 fF from BUFx2 cells. The route itself adds
+  coupling that the global-route estimate does not see (the wb_valid and clamp nets to `u_axi`), which no
+  per-layer scaling of the estimate matched.
+- Top routing at the slices' pin edges: 91 router violations, 5 LVS shorts and 8 M7.S.1 markers, where the
+  router drops via stacks from M7 into the slices' pin pockets and uses M7 tracks 2 nm from the VSS strap;
+  an M7 band in the abstract along the pin edges was tried on global route only. The die-edge scan pins
+  on M6 still meet the VDD straps' ends at M6 spacing.
+- Top IR: VDD 2.40% (at the regfile clock buffer) and VDD_PC 2.12% against 1.8%; a grid change (M7 net
+  order and M7 straps over the regfiles) read 1.56% and 1.52% in a grid analysis only.
+- Top slew: 230 pins over 320 ps at SS on long nets after the ECO.
+- Flat timing fails hold at FF by 32.4 ps on input ports: the SDC's mean-arrival reference takes in the
+  slices' registers, which the top's tree balances against each view's latest register.
+- At c5fd8d5 flat timing read setup 25.7 ps and hold 2.2 ps worse than the top's run through the slice's view.
 - Slice: VDD drop 0.734% against 0.6%, in one row beside data SRAM 0.
 - The top's constant outputs, unread inputs and clock-domain crossings are listed with their reasons in
   `signoff/lpc_top.toml`; the structure and crossings checks pass with them on the final layout. The
