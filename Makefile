@@ -58,12 +58,16 @@ bench-case: $(CHECKS_CELLS)
 
 # MUTANT PROOFS (outside CI)
 # Each surviving mutant that the bench cannot catch is compared with the RTL it came from, over a scope of
-# the design and under the assumptions of its proof (scripts/formal/mutant_proof.py). The slice's reset
-# outputs are proved on their own, since the proof of top mutant 102 assumes them. The proof of slice
-# mutant 10 has not ended within its time limit (runs/lpc_slice_mutants.rst), so the target fails there.
-# proof-case runs each proof on a change that is not equivalent, which must give a counterexample. The
-# clamp case needs the power-up sequence before its change shows, so its base case runs deeper.
+# the design and under the assumptions of its proof. The top's proofs use k-induction
+# (scripts/formal/mutant_proof.py). The slice's proofs check one clock cycle at a time with the flops that
+# both copies share held once (scripts/formal/step_proof.py), because the slice's two copies were too
+# large for k-induction. The slice's reset outputs are proved on their own, since the proof of top mutant
+# 102 assumes them.
+# proof-case runs each proof on a change that is not equivalent, which must fail. The clamp case needs the
+# power-up sequence before its change shows, so its base case runs deeper, and the slice-10 case runs
+# three cycles from reset, so that its failure is a real difference.
 PROOF_RUN   = python3 scripts/formal/mutant_proof.py --build $(BUILD)/formal
+STEP_RUN    = python3 scripts/formal/step_proof.py --build $(BUILD)/formal
 RESET_PROOF = $(abspath $(BUILD))/formal/slice_reset_outputs
 RESET_CASE  = $(abspath $(BUILD))/formal/case_reset_outputs
 
@@ -71,12 +75,12 @@ mutant-proofs:
 	$(PROOF_RUN) top15
 	$(PROOF_RUN) top102
 	cd scripts/formal && sby -f slice_reset_outputs.sby -d $(RESET_PROOF)
-	$(PROOF_RUN) slice10
+	$(STEP_RUN) slice10
 
 proof-case:
 	$(PROOF_RUN) top15 --mutation tests/cases/proof_wb_hi_never_read.sed --expect-fail
 	$(PROOF_RUN) top102 --mutation tests/cases/proof_clamp_east3_shut.sed --expect-fail --depth 24
-	$(PROOF_RUN) slice10 --mutation tests/cases/proof_replay_pick_reset_high.sed --expect-fail --depth 6
+	$(STEP_RUN) slice10 --mutation tests/cases/proof_replay_pick_reset_high.sed --expect-fail --bounded 3
 	rm -rf $(RESET_CASE) && mkdir -p $(RESET_CASE)/scripts
 	cp -r rtl $(RESET_CASE)/ && cp -r scripts/formal $(RESET_CASE)/scripts/
 	sed -i -f tests/cases/proof_wb_valid_unreset.sed $(RESET_CASE)/rtl/lpc_wb_queue.sv

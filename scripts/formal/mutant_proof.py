@@ -8,15 +8,6 @@ import subprocess
 import sys
 import time
 
-# SLICE STAGE 1
-# The pipeline's stage-1 registers that an issue loads and that have no reset.
-STAGE = ["set", "tag", "fields", "entry", "way", "err", "last", "valid_ways", "dirty_ways", "reserved_ways",
-         "done_ways", "plru", "queue_full", "retry_slot"]
-
-# A stage-1 operation, and one that read every SRAM in the cycle before.
-ISSUED = " || ".join(f"{{gold:u_pipe.s1_{kind}}}" for kind in ("new", "replay", "fill", "walk", "retry"))
-READ = " || ".join(f"{{gold:u_pipe.s1_{kind}}}" for kind in ("new", "replay", "walk"))
-
 # PROOFS
 # Each proof compares a scope of the RTL with a copy that carries one mutation. Both copies start from the
 # same state, and every register and macro output must stay equal in both, apart from those named in
@@ -58,27 +49,6 @@ PROOFS = {
               for entry in range(2)),
         ],
         "env": "scripts/formal/env_slice_outputs_reset.sv",
-        "depth": 4,
-    },
-    "slice10": {
-        "top": "lpc_slice",
-        "rtl": ["rtl/lpc_pkg.sv", "rtl/lpc_sram_256x128.sv", "rtl/lpc_sram_256x32.sv", "rtl/lpc_plru.sv",
-                "rtl/lpc_line_state.sv", "rtl/lpc_pending_table.sv", "rtl/lpc_wb_queue.sv", "rtl/lpc_flush.sv",
-                "rtl/lpc_mbist.sv", "rtl/lpc_slice_pipe.sv", "rtl/lpc_slice.sv"],
-        "scope": [],
-        "mutation": "scripts/formal/mutants/slice10.sed",
-        "differ": ["u_pending.replay_pick_q", *(f"u_pipe.s1_{name}" for name in STAGE)],
-        "env": "scripts/formal/env_slice_reset.sv",
-        "start": ["!{reset_n_q}"],
-        "invariants": [
-            "!{u_mbist.running_q} || {u_mbist.bist_busy}",
-            "!{u_mbist.finish_q} || {u_mbist.bist_busy}",
-            "!{gold:reset_n_q} || ({gold:u_pending.replay_pick_q} == {gate:u_pending.replay_pick_q})",
-            *(f"!({ISSUED}) || ({{gold:u_pipe.s1_{name}}} == {{gate:u_pipe.s1_{name}}})" for name in STAGE),
-            *(f"!({READ} || {{gold:u_mbist.compare_q}})"
-              f" || ({{gold:g_sram[{way}].u_{kind}.u_macro.rd_out}} == {{gate:g_sram[{way}].u_{kind}.u_macro.rd_out}})"
-              for way in range(4) for kind in ("data", "tag")),
-        ],
         "depth": 4,
     },
 }
