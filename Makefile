@@ -76,11 +76,13 @@ mutant-proofs:
 	$(PROOF_RUN) top102
 	cd scripts/formal && sby -f slice_reset_outputs.sby -d $(RESET_PROOF)
 	$(STEP_RUN) slice10
+	$(STEP_RUN) slice93
 
 proof-case:
 	$(PROOF_RUN) top15 --mutation tests/cases/proof_wb_hi_never_read.sed --expect-fail
 	$(PROOF_RUN) top102 --mutation tests/cases/proof_clamp_east3_shut.sed --expect-fail --depth 24
 	$(STEP_RUN) slice10 --mutation tests/cases/proof_replay_pick_reset_high.sed --expect-fail --bounded 3
+	$(STEP_RUN) slice93 --mutation tests/cases/proof_tag2_bist_read_inverse.sed --expect-fail
 	rm -rf $(RESET_CASE) && mkdir -p $(RESET_CASE)/scripts
 	cp -r rtl $(RESET_CASE)/ && cp -r scripts/formal $(RESET_CASE)/scripts/
 	sed -i -f tests/cases/proof_wb_valid_unreset.sed $(RESET_CASE)/rtl/lpc_wb_queue.sv

@@ -16,9 +16,57 @@ STAGE = ["set", "tag", "fields", "entry", "way", "err", "last", "valid_ways", "d
 ISSUED = " || ".join(f"{{u_pipe.s1_{kind}}}" for kind in ("new", "replay", "fill", "walk", "retry"))
 READ = " || ".join(f"{{u_pipe.s1_{kind}}}" for kind in ("new", "replay", "walk"))
 SRAMS = [f"g_sram[{way}].u_{kind}.u_macro" for way in range(4) for kind in ("data", "tag")]
+TAG2 = "g_sram[2].u_tag.u_macro"
 SLICE_RTL = ["rtl/lpc_pkg.sv", "rtl/lpc_sram_256x128.sv", "rtl/lpc_sram_256x32.sv", "rtl/lpc_plru.sv",
              "rtl/lpc_line_state.sv", "rtl/lpc_pending_table.sv", "rtl/lpc_wb_queue.sv", "rtl/lpc_flush.sv",
              "rtl/lpc_mbist.sv", "rtl/lpc_slice_pipe.sv", "rtl/lpc_slice.sv"]
+
+# MARCH C- STATE
+RUNNING = "{u_mbist.running_q}"
+ELEMENT = "{u_mbist.element_q}"
+ADDRESS = "{u_mbist.addr_q}"
+WINDOW = (f"{RUNNING} && {{u_mbist.write_phase_q}} && {ADDRESS} == {{track:address}}"
+          f" && {{track:gate}} == (({ELEMENT} == 3'd1 || {ELEMENT} == 3'd3) ? 32'hffffffff : 32'h0)")
+PASSED = {0: f"{{track:address}} < {ADDRESS}", 1: f"{{track:address}} < {ADDRESS}",
+          2: f"{{track:address}} < {ADDRESS}", 3: f"{{track:address}} > {ADDRESS}",
+          4: f"{{track:address}} > {ADDRESS}"}
+AFTER = {0: "32'h0", 1: "32'hffffffff", 2: "32'h0", 3: "32'hffffffff", 4: "32'h0"}
+
+# WAY 2 OF THE TRACKED SET
+# Valid in the line state, about to be set by the registered update, or about to be set by a replay that
+# ends its entry, in stage 1 or waiting in the pending table after a fill without error.
+VALID2 = "((({vec:valid2}) >> {track:address}) & 256'd1) != 256'd0"
+WAY2_SET = ("({u_line_state.update_q} && {u_line_state.update_set_q} == {track:address}"
+            " && {u_line_state.valid_change_q}[2] && {u_line_state.valid_set_q}[2])"
+            " || ({u_pipe.s1_replay} && {u_pipe.s1_last} && !{u_pipe.s1_err} && {u_pipe.s1_way} == 2'd2"
+            " && {u_pipe.s1_set} == {track:address})")
+ENTRY_FILLED = ("({{u_pending.state_q[0]}}[{high}:{low}] == 3'd4 && !{{u_pending.err_q[{entry}]}}"
+                " && {{u_pending.way_q[{entry}]}} == 2'd2 && {{u_pending.line_q[{entry}]}}[7:0] == {{track:address}})")
+
+# PIPELINE AND PENDING TABLE
+# At most one stage-1 operation, only in the write slot, and a fill or replay in stage 1 on its entry's set
+# and way. A replay candidate is an entry in the replay state, with its set.
+KINDS = [f"{{u_pipe.s1_{kind}}}" for kind in ("new", "replay", "fill", "walk", "retry")]
+
+
+def entry_state(entry):
+    return f"{{u_pending.state_q[0]}}[{3 * entry + 2}:{3 * entry}]"
+
+
+PIPELINE = [
+    f"!({ISSUED}) || {{u_pipe.write_slot_q}}",
+    *(f"!({first} && {second})" for first, second in itertools.combinations(KINDS, 2)),
+    *(f"!({{u_pipe.s1_fill}} && {{u_pipe.s1_entry}}[1:0] == 2'd{entry})"
+      f" || ({{u_pipe.s1_set}} == {{u_pending.line_q[{entry}]}}[7:0] && {{u_pipe.s1_way}} == {{u_pending.way_q[{entry}]}})"
+      for entry in range(4)),
+    *(f"!({{u_pipe.s1_replay}} && {{u_pipe.s1_entry}} == 4'd{entry}) || ({entry_state(entry)} == 3'd4"
+      f" && {{u_pipe.s1_set}} == {{u_pending.line_q[{entry}]}}[7:0] && {{u_pipe.s1_way}} == {{u_pending.way_q[{entry}]}}"
+      f" && {{u_pipe.s1_err}} == {{u_pending.err_q[{entry}]}})"
+      for entry in range(4)),
+    *(f"!({{u_pending.replay_pick_q}} && {{u_pending.replay_index_q}} == 2'd{entry}) || ({entry_state(entry)} == 3'd4"
+      f" && {{u_pending.replay_set_q}} == {{u_pending.line_q[{entry}]}}[7:0])"
+      for entry in range(4)),
+]
 
 # PROOFS
 # Each proof compares a scope of the RTL with a copy that carries one mutation, one clock cycle at a time.
@@ -45,6 +93,36 @@ PROOFS = {
             "!{u_mbist.finish_q} || {u_mbist.bist_busy}",
             "!({u_mbist.running_q} && {u_mbist.finish_q})",
             f"{{env:reset_n_q_past}} || ({{u_pending.state_q[0]}} == 12'd0 && !({ISSUED}))",
+        ],
+    },
+    "slice93": {
+        "rtl": SLICE_RTL,
+        "mutation": "scripts/formal/mutants/slice93.sed",
+        "env": "scripts/formal/step_env_free.sv",
+        "start": ["!{reset_n_q}"],
+        "tracked": TAG2,
+        "vectors": {"valid2": [f"u_line_state.valid_q[{set_index * 4 + 2}]" for set_index in reversed(range(256))]},
+        "groups": [
+            {"when": f"{READ} || {{u_mbist.compare_q}}", "srams": [cell for cell in SRAMS if cell != TAG2]},
+            {"when": f"(({READ}) && {{u_pipe.s1_valid_ways}}[2]) || {{u_mbist.compare_q}}", "srams": [TAG2]},
+        ],
+        "invariants": [
+            "!{u_mbist.running_q} || {u_mbist.bist_busy}",
+            "!{u_mbist.finish_q} || {u_mbist.bist_busy}",
+            "!({u_mbist.running_q} && {u_mbist.finish_q})",
+            f"{ELEMENT} <= 3'd5",
+            f"!{{u_mbist.write_phase_q}} || ({RUNNING} && {ELEMENT} != 3'd0 && {ELEMENT} != 3'd5)",
+            *(f"!({RUNNING} && {ELEMENT} == 3'd{element} && {PASSED[element]}) || {{track:gold}} == {AFTER[element]}"
+              for element in range(5)),
+            *(f"!({RUNNING} && {ELEMENT} == 3'd{element} && !({PASSED[element]})) || {{track:gold}} == {AFTER[element - 1]}"
+              for element in range(1, 5)),
+            f"!({RUNNING} && {ELEMENT} == 3'd5) || {{track:gold}} == 32'h0",
+            *PIPELINE,
+            f"{{track:gold}} == {{track:gate}} || ({WINDOW})"
+            f" || ({RUNNING} && {ELEMENT} == 3'd0 && {ADDRESS} <= {{track:address}})"
+            f" || (!{{u_mbist.bist_busy}} && !{VALID2} && !({WAY2_SET})"
+            + "".join(f" && !{ENTRY_FILLED.format(entry=entry, high=3 * entry + 2, low=3 * entry)}" for entry in range(4))
+            + ")",
         ],
     },
 }
