@@ -376,8 +376,11 @@ def cycle(lines, step, shared, free, base=False):
     checks = []
     for cell in sorted(instances):
         tag = label(cell)
-        pin = lambda side, name: ident(f"s{step}_{side}_{cell}.{name}")
         width = ports[rd_pins[cell]][1]
+
+        def pin(side, name):
+            return ident(f"s{step}_{side}_{cell}.{name}")
+
         read = {side: f"{pin(side, 'ce_in')}" for side in ("gold", "gate")}
         same = f"({read['gold']} && {read['gate']} && {pin('gold', 'addr_in')} == {pin('gate', 'addr_in')})"
         for side in ("gold", "gate"):
@@ -494,7 +497,6 @@ checks = []
 if args.bounded:
     # Every cycle after reset, each fed by the last: the first failing assertion is a real difference.
     free, body, assumptions, assertions = [], [], [], []
-    everyone_apart = [False] * len(groups)
     for step in range(args.bounded):
         inputs_of(step, free)
         bind_inputs(body, step)
@@ -517,7 +519,7 @@ if args.bounded:
                 for item in ("address", "gold", "gate"):
                     body.append(f"  wire [{7 if item == 'address' else 31}:0] track_pre{step}_{item}"
                                 f" = track_post{step - 1}_{item};")
-        assertions += cycle(body, step, everyone_apart, free, base=step == 0)
+        assertions += cycle(body, step, [False] * len(groups), free, base=step == 0)
     checks.append(("bounded", free, body, assumptions, assertions))
 else:
     # From reset: both copies hold every flop as one.
@@ -544,8 +546,8 @@ else:
             for side in (["gold", "gate"] if both(invariant) else ["gold"]):
                 assumptions.append(expression(invariant, side, "pre0"))
         assertions = cycle(body, 0, list(choice), free)
-        label_text = "".join("1" if holds else "0" for holds in choice)
-        checks.append((f"cycle_{label_text}", free, body, assumptions, assertions))
+        code = "".join("1" if holds else "0" for holds in choice)
+        checks.append((f"cycle_{code}", free, body, assumptions, assertions))
 
 # RUNS
 results = []
