@@ -285,3 +285,220 @@ macro and an invariant that allows them to differ only at the address of the Mar
 still to come, and, after a BIST cut short by a reset, only in sets whose way 2 the same reset has made
 invalid. The last element's reads write 0 over words that must already be 0, so the invariant also needs
 the March contents of the array. It was not written.
+
+Proofs of 10 and 93, and 90 at the slice's ports
+------------------------------------------------
+
+We took the three survivors of the check at a7adf81 again and asked whether each is equivalent to the RTL
+at the slice's own outputs. Mutants 10 and 93 are now proved equivalent there, in every cycle after the
+slice's reset, by ``make mutant-proofs``. Mutant 90 is not equivalent at the slice's outputs, because the
+register that it changes is the slice's output ``wb_pending``. It stays a survivor, and the argument above
+that no input of the top shows it is still not proved.
+
+Why the earlier proof of 10 did not end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The k-induction of ``mutant_proof.py`` holds each flop of the two copies as a variable of its own and ties
+the pairs with equalities. A SAT solver does not merge logic through such equalities, so it must prove the
+two copies of the slice's next-state logic equal gate by gate. At depth 1 the base case passed in 41 s,
+and the induction step failed within two minutes, first on a state that only a reset of one edge reaches,
+then on the March engine running and finishing at once. With both ruled out by invariants (in the cycle
+after an internal reset edge every pending entry is free and no stage-1 operation is valid, and the engine
+never runs and finishes together), the step was stopped after 20 minutes on one core without an answer.
+We also tried ABC's ``pdr`` on a miter that holds the shared flops once, but its AIG could not be written
+(Yosys stopped on 'x' bits left in the miter), and we did not go on with it once the method below
+answered.
+
+Method
+~~~~~~
+
+``scripts/formal/step_proof.py`` checks one clock cycle at a time. Both copies are read, flattened and cut
+from their macros as before, and every flop is cut into its value before and after the edge. A flop that
+the two copies must agree on is held as one value, so that Yosys merges the logic it feeds, and both copies
+must compute the same next value for it. All names of one flop share the net of its next value, so each of
+the slice's 5,469 flop bits is held once by that net, and the script stops if the names fall into
+different flops in the two copies.
+
+Flops and SRAM outputs that may differ form groups, each with a condition under which both copies must
+hold the same value. The proof consists of
+
+- a check from reset, in which both copies start with every flop and SRAM output equal and the start
+  conditions hold, and
+- one check for each choice of the group conditions before the edge, in which a group whose condition
+  holds is held as one value and any other group as a value of each copy, and the invariants are assumed.
+
+Each check asserts that every output and every SRAM write is equal in both copies, that every shared flop
+gets the same next value, that each group is equal after the edge wherever its condition then holds, and
+that the invariants hold after the edge. Together the checks are an induction of one cycle, so the
+equalities hold in every cycle after reset. A choice of conditions that no state satisfies is reported as
+empty. Each check is one SAT problem (SymbiYosys ``bmc`` of depth 1, smtbmc with yices, one core). With
+``--bounded N`` the script instead runs N cycles from reset, each fed by the last, so that a failure there
+is a real difference between the copies.
+
+The SRAM model is the one of the top's proofs. Contents are free, a read that both copies make at one
+address in one cycle gives both one word, any other read gives each copy a word of its own (so an SRAM
+output after an idle cycle may differ), a cycle that writes reads the old word, and both copies must write
+alike.
+
+Mutant 10
+~~~~~~~~~
+
+The assumptions are those of the earlier proof, both from the slice reset as the sequencer drives it
+(Resets, in the specification):
+
+- ``rst_n`` and the boundary flop ``reset_n_q`` are low at the start, as at power-up;
+- once asserted, ``rst_n`` stays low for at least two edges (the sequencer holds it for eight).
+
+The environment keeps ``reset_n_q`` of the cycle before as a value of its own. The groups are
+
+- the fourteen stage-1 registers without a reset, equal while a stage-1 operation is valid;
+- the eight SRAM outputs, equal after the read of a new operation, a replay or a flush walk step, and after
+  a March read;
+- ``replay_pick_q``, equal unless the internal reset is asserted and was asserted in the cycle before.
+
+The invariants are that the March engine is busy while it runs or finishes and never does both, and that
+in the cycle after an internal reset edge every pending entry is free and no stage-1 operation is valid.
+
+Mutant 93
+~~~~~~~~~
+
+The mutant also writes tag SRAM 2 in every read cycle of the March engine, so the two copies' arrays
+differ and the shared model cannot stand for that macro. The proof holds both copies' words at one free
+address of tag SRAM 2 exactly. A read there returns each copy's own word, a write there changes it, and a
+read of any other address gives both copies one word. Because the address is free, what the checks show
+for it holds for every address, and a cycle that reads another address at which the real arrays differ is
+covered by the check whose tracked address that is. The assumptions are
+
+- both copies start one edge into the slice reset (``reset_n_q`` low), as at power-up, and every input is
+  free afterwards, including ``rst_n`` of any length, a BIST start at any time, and fills and write
+  responses for any slot;
+- an SRAM returns the old word in a cycle that writes, as the bench's model and the kit's
+  ``fakeram7_256x32`` model both do. A macro that returned the new word would show the mutant as a BIST
+  failure of tag way 2.
+
+The groups are the seven other SRAM outputs, as for 10, and the output of tag SRAM 2, equal after the read
+of a new operation, a replay or a flush walk step whose line state has way 2 valid, and after a March
+read. The invariants are
+
+- the March engine is busy while it runs or finishes, never both, its element is at most 5, and the write
+  phase comes only in elements 1 to 4;
+- the RTL copy's tracked word holds the March contents, which is the element's write value once the
+  element has passed the address, in elements 1 to 4 the previous element's value before that, and 0
+  throughout element 5;
+- at most one stage-1 operation is valid, only in the write slot, a fill or replay in stage 1 is on its
+  entry's set and way, a replay also on an entry in the replay state with its error bit, and the replay
+  candidate is an entry in the replay state with its set;
+- the two copies' tracked words differ only in the write phase of elements 1 to 4 at that address, with
+  the mutant's word the element's write value, while the first element of a restarted March has not reached
+  the address, or outside BIST with way 2 of that set invalid, not about to be set valid by the line-state
+  update register or a replay in stage 1, and held by no pending entry that was filled without error.
+
+Runs
+~~~~
+
+We ran ``make mutant-proofs`` and ``make proof-case`` side by side at 4441b5f, one core each. Both passed,
+in 11 min 54 s each, with the top's two proofs in 123 s and 86 s. In the check names the digits give the
+choice for each group in the order listed above, 1 where its condition holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - check
+     - result
+     - time (s)
+   * - 10
+     - reset
+     - pass
+     - 21
+   * - 10
+     - cycle_111, cycle_101, cycle_011, cycle_010, cycle_001, cycle_000
+     - pass
+     - 30, 36, 46, 26, 44, 24
+   * - 10
+     - cycle_110, cycle_100 (a stage-1 operation in the cycle after an internal reset edge)
+     - empty
+     - 22, 21
+   * - 10
+     - all nine
+     - proved
+     - 282
+   * - 93
+     - reset
+     - pass
+     - 26
+   * - 93
+     - cycle_11, cycle_10, cycle_00
+     - pass
+     - 40, 56, 49
+   * - 93
+     - cycle_01 (the condition of tag SRAM 2 without that of the other SRAMs, which it implies)
+     - empty
+     - 26
+   * - 93
+     - all five
+     - proved
+     - 210
+
+The bad case of 10 (``tests/cases/proof_replay_pick_reset_high.sed``, the reset value of ``replay_pick_q``
+set to 1) runs three cycles from reset and fails in the third, where the pick differs with the reset
+released::
+
+    proof: bounded: FAIL in 98 s
+    proof:   engine_0: ##   0:00:10  Assert failed in proof_top: proof_top.v:97098.5-97098.147 (_witness_.check_assert_proof_top_v_97098_48371)
+    proof: the case fails as it should
+
+The failing assertion is the group of ``replay_pick_q`` after the third cycle.
+
+The bad case of 93 (``tests/cases/proof_tag2_bist_read_inverse.sed``) makes the mutant's change and writes
+the inverse of the element's value in the read cycles. The check with both groups held as one fails in
+element 5 at address 0x7f, where the RTL copy's word is 0 and the changed copy writes all ones in the read
+cycle with no write to follow. The change is not equivalent at the ports. After a BIST without a reset a
+valid line of way 2 keeps its valid bit with a tag of all ones instead of 0, and a lookup with tag 0 hits
+in the RTL and misses in the changed copy::
+
+    proof: reset: PASS in 24 s
+    proof: cycle_11: FAIL in 52 s
+    proof:   engine_0: ##   0:00:24  Assert failed in proof_top: proof_top.v:32518.5-32518.11922 (_witness_.check_assert_proof_top_v_32518_48886)
+    proof: the case fails as it should
+
+The failing assertion is the invariant on where the tracked words may differ.
+
+Mutant 90
+~~~~~~~~~
+
+The tool forces the output of ``u_wb_queue.wb_pending`` to 0, and that register drives the slice's port
+``wb_pending`` directly, so every write-back that is outstanding shows the mutant at the slice's outputs.
+``scripts/formal/slice90_cover.sby`` covers ``wb_pending`` on the write-back queue from its reset and
+reaches it in the fourth cycle (cycle 0 in reset, a push into slot 15 in cycle 1, ``busy_q[15]`` high in
+cycle 2, ``wb_pending`` high in cycle 3), while the mutant's register stays 0::
+
+    summary:   reached cover statement wb_pending_cover._witness_.check_964 at wb_pending_cover.sv:57.7-57.26 step 3
+    DONE (PASS, rc=0)
+
+The top uses the port only in the sequencer's exit from FLUSHING, where the argument above finds it
+redundant. If that holds, no test through the top can catch 90, and a test has to look at the slice's
+port. A better test would be an extra bench of the slice alone (``[[extra_bench]]`` in
+``signoff/lpc_slice.toml``, which counts for the mutant check) that evicts a dirty line with its write
+response held and checks that ``wb_pending`` is high from the edge after the write-back leaves on
+``wb_valid`` until shortly after its write response, and low whenever no write-back is outstanding. It was not written, and the bench
+is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - before
+     - now
+   * - 10 (all)
+     - argued; k-induction stopped after 115 minutes
+     - proved equivalent at the slice's outputs, one cycle at a time from reset
+   * - 90 (control)
+     - argued equivalent at the top
+     - not equivalent at the slice's outputs (its own port); equivalence at the top argued, not proved
+   * - 93 (control)
+     - argued; no proof
+     - proved equivalent at the slice's outputs, with tag SRAM 2 tracked at one free address
+
+Sign-off's mutant check was not run again. Its own proof is unchanged, so it still lists all three as
+survivors, and the bars stand at 29 of 30 and 18 of 20. No proof covers the top with mutant 90.
