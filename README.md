@@ -46,7 +46,7 @@ only; no `make signoff` from a clean checkout has passed, and the top is not sig
 | hit throughput, sustained stream over the slices | at least 1,000 per 1,000 cycles | 1,000 | bench run workload, `make function` |
 | bench runs (12, from the specification) | all pass | 12 of 12, and at seeds 1 to 12 | mutant checks and `make bench-seeds` at 745de76 |
 | mutants, top level | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; survivors 15 and 102 proved equivalent to the RTL by k-induction (102 under two stated assumptions) | top function set at 745de76; proofs by `make mutant-proofs`, `runs/lpc_top_mutants.rst` |
-| mutants, slice level | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20; survivors 10, 90 and 93 argued equivalent; the proof for 10 did not end, none written for 90 and 93 | slice mutant check at 745de76 and again at a7adf81, `runs/lpc_slice_mutants.rst` |
+| mutants, slice level | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20; survivors 10 and 93 proved equivalent to the RTL at the slice's outputs, one cycle at a time from reset; 90 not equivalent at the slice's outputs (it clears the slice's own `wb_pending`), argued equivalent at the top only | slice mutant check at 745de76 and again at a7adf81; proofs by `make mutant-proofs`, `runs/lpc_slice_mutants.rst` |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) at both levels | `make function`, slice sign-off run |
 | slice setup slack, func, SS / TT / FF | at least 0 | +20.0 / +203.2 / +267.2 ps | slice run |
 | slice hold slack, func and shift, SS / TT / FF | at least 0 | +5.1 / +4.0 / +4.4 ps | slice run |
@@ -152,7 +152,8 @@ record says:
   to 2 violations after twelve passes (47,207 after the first), with setup -153.2 ps and hold -11.7 ps on
   the route's extraction before the ECO (`runs/lpc_top_global_route_regions.rst`);
 - equivalence proofs of surviving mutants (`make mutant-proofs`, `make proof-case`, outside CI): top
-  mutants 15 and 102 proved, slice mutant 10 undecided.
+  mutants 15 and 102 proved by k-induction, slice mutants 10 and 93 proved one clock cycle at a time with
+  the flops that both copies share held once; slice mutant 90 found to change the slice's own output.
 
 Open (each measured miss of a sign-off run is a row of `signoff/pending`):
 - No `make signoff` has run since c5fd8d5, and none in the new outline. The top has been routed in it in a
@@ -186,10 +187,14 @@ Open (each measured miss of a sign-off run is a row of `signoff/pending`):
   sign-off command's mutant check. 15 and 102 are proved equivalent to the RTL by k-induction
   (`make mutant-proofs`, outside CI; 15 with every input free, 102 assuming the core reset at the start and
   the slice's reset outputs, which a proof on the slice gives), and `make proof-case` shows each proof failing
-  on a change that is not equivalent (`runs/lpc_top_mutants.rst`). The slice's three are argued equivalent
-  only: the proof of 10 had not ended after 115 minutes of induction (so `make mutant-proofs` fails there),
-  and no proof is written for 90 (a wait that the flush already makes) or 93 (tag SRAM writes during BIST
-  reads, which both SRAM models answer with the old word) (`runs/lpc_slice_mutants.rst`).
+  on a change that is not equivalent (`runs/lpc_top_mutants.rst`). Slice mutants 10 and 93 are proved
+  equivalent to the RTL at every output of the slice in every cycle after its reset (`make mutant-proofs`,
+  one cycle at a time; 10 assuming a reset of at least two edges, 93 with every input free after the
+  power-up reset and an SRAM that reads the old word in a cycle that writes), each with its bad case in
+  `make proof-case`. Mutant 90 is not equivalent at the slice's outputs, since the register it clears is the
+  slice's port `wb_pending`; that the top never shows it (a wait that the flush already makes) is argued
+  and not proved, and only a bench of the slice alone could catch it (`runs/lpc_slice_mutants.rst`).
+  Sign-off's own check still lists all five, and has not been run again.
 - The slice is 1.5 times the plan's cell estimate even at the smallest pending table (line-state and
   pseudo-LRU flops).
 
