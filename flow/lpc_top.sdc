@@ -89,9 +89,13 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n rail_good}]
 
 # REGISTER PORT CROSSING
 # The four-phase handshake is synchronized on each side, and the address, data and read data it
-# qualifies are held stable from before the request until after the acknowledge. These paths only need
-# to settle within one core clock period, and have no hold check.
+# qualifies are held stable from before the request until after the acknowledge, so these paths have no
+# hold check and settle within one core clock period.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The core clock side reads the transfer fields only under perform, which is taken two clk edges after
+# the first edge that can capture the request, so their paths get two periods less 352 ps for the skew
+# between the request synchronizer and the registers that capture them.
+set_max_delay 2000 -ignore_clock_latency -from [get_cells {u_reg_port.xfer_*}] -to [get_clocks clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -121,17 +121,27 @@ result regfiles [expr {[llength $regfiles] == 4 && ![llength $bad]}] \
   "[llength $regfiles] facing west, east gaps [lsort -unique $gaps] um [join $bad ", "]"
 
 # LINK REPEATERS
-# One buffer a bit, in the channel between u_slice1 and u_slice2.
-set channel_low [[[lindex $slices 1] getBBox] yMax]
-set channel_high [[[lindex $slices 2] getBBox] yMin]
-set repeaters 0
+# Two buffers a bit, one in the channel between u_slice1 and u_slice2 and one between u_slice2 and u_slice3.
+set lower 0
+set upper 0
 set outside 0
 foreach inst [$block getInsts] {
-  if {![string match link_repeater_* [$inst getName]]} continue
+  set name [$inst getName]
+  if {![string match link_repeater_* $name]} continue
+  set index [expr {[string match link_repeater_north_* $name] ? 2 : 1}]
+  set low [[[lindex $slices $index] getBBox] yMax]
+  set high [[[lindex $slices [expr {$index + 1}]] getBBox] yMin]
   set box [$inst getBBox]
-  if {[$box yMin] >= $channel_low && [$box yMax] <= $channel_high} { incr repeaters } else { incr outside }
+  if {[$box yMin] < $low || [$box yMax] > $high} {
+    incr outside
+  } elseif {$index == 1} {
+    incr lower
+  } else {
+    incr upper
+  }
 }
-result link_repeaters [expr {$repeaters == 288 && $outside == 0}] "$repeaters in the channel, $outside elsewhere"
+result link_repeaters [expr {$lower == 288 && $upper == 288 && $outside == 0}] \
+  "$lower between u_slice1 and u_slice2, $upper between u_slice2 and u_slice3, $outside elsewhere"
 
 # BUMPS
 # The sign-off's supply sources are the floorplan's feed points, each on an M9 strap of its own net and

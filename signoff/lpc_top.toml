@@ -102,7 +102,7 @@ reason = "acknowledge of the same handshake, a clk flop taken into reg_clk by th
 scheme = "qualified"
 from = ["u_reg_port.xfer_write", "u_reg_port.xfer_addr", "u_reg_port.xfer_command"]
 to = ["u_reg_port.cmd_*", "u_reg_port.read_hold"]
-reason = "transfer fields, loaded in reg_clk at the edge that raises req_out and not again until the acknowledge has fallen. The clk side reads them only under perform (req_s high, ack_c low), a one-cycle pulse two clk edges or more after req_out rises, and the maximum delay bounds their paths to one clk period"
+reason = "transfer fields, loaded in reg_clk at the edge that raises req_out and not again until the acknowledge has fallen. The clk side reads them only under perform (req_s high, ack_c low), a one-cycle pulse two clk edges or more after the first clk edge that can capture req_out, and the maximum delay bounds their paths to two clk periods less 352 ps (2,000 ps) for the skew between the request synchronizer and the capturing registers"
 
 [[crossing]]
 scheme = "qualified"

@@ -215,8 +215,22 @@ global_route -start_incremental
 # The link nets are released for slew repair only. A run that the router led off its column can break the
 # slew limit, and a buffer on it then stands beside the slices.
 hold_link_nets 0
-repair repair_design
+repair repair_design -slew_margin $eco_slew_margin
 hold_link_nets 1
+
+# The repair judges each net on its new global route. A net that the old guides led round the crowded
+# column can read well there and still break the slew limit on its extracted wires (wire5188 at 876 ps,
+# unchanged by the first round at 7d74a06), so such a net is routed on its new guides.
+set detoured {}
+tee -quiet -variable violators {report_check_types -max_slew -max_capacitance -violators}
+foreach line [split $violators "\n"] {
+  if {![string match *VIOLATED* $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {![llength $pin]} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {![$net isDoNotTouch]} { dict set detoured [$net getName] 1 }
+}
+puts "ECO round $round: [dict size $detoured] nets over the slew or capacitance limit after repair keep their new guides"
 repair repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 80
 repair repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization 80 \
   -max_buffer_percent 10
@@ -261,7 +275,7 @@ set restored 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {![dict exists $nets_before $name]} continue
+  if {![dict exists $nets_before $name] || [dict exists $detoured $name]} continue
   if {[pin_places [dict get $nets_before $name]] ne [pin_places [net_pins $net]]} continue
   set old [dict get $guides_before $name]
   if {[lsort $old] eq [lsort [net_guides $net]]} continue

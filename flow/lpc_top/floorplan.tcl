@@ -257,9 +257,11 @@ if {[llength $unplaced]} { error "ports without a place: $unplaced" }
 
 # LINK BUS
 # Each bit runs from its stage 1 flop in the south strip to its stage 2 flop in the north strip on
-# M7 over the slices. A 500 um run breaks the slew limit at the slow corner, so the flow inserts one
-# buffer per bit, placed in the channel between u_slice1 and u_slice2. The flops and buffers are
-# placed here on the bit's own column and locked.
+# M7 over the slices. The flow inserts one buffer per bit in the channel between u_slice1 and u_slice2
+# and one between u_slice2 and u_slice3, so that no run spans more than one slice. The 280 um run from
+# the first buffer to the north strip read 0.236 fF/um in extraction against the estimate's 0.147
+# (coupling to the neighbouring bits), and up to 545 ps of slew at the slow corner. The flops and
+# buffers are placed here on the bit's own column and locked.
 proc is_flop {inst} { expr {[[$inst getMaster] findMTerm CLK] ne "NULL"} }
 proc single_input {inst} {
   set inputs {}
@@ -342,6 +344,8 @@ set north_rows [list $north_top [expr {$north_top - $row_height}] [expr {$north_
 set channel_bottom [expr {$stack_bottom + 2 * $slice_height + $channel}]
 set channel_middle [snap [expr {$channel_bottom + $channel / 2.0}] $row_height]
 set repeater_rows [list [expr {$channel_middle - $row_height}] $channel_middle]
+set upper_middle [snap [expr {$channel_bottom + $slice_pitch + $channel / 2.0}] $row_height]
+set upper_rows [list [expr {$upper_middle - $row_height}] $upper_middle]
 set first_channel [snap [expr {$stack_bottom + $slice_height + $channel / 2.0}] $row_height]
 set inverter_rows [list [expr {$first_channel - $row_height}] $first_channel]
 for {set bit 0} {$bit < 288} {incr bit} {
@@ -352,16 +356,21 @@ for {set bit 0} {$bit < 288} {incr bit} {
   set driven [$second_d getNet]
   set repeater [odb::dbInst_create $block $repeater_master "link_repeater_$bit"]
   set repeated [odb::dbNet_create $block "link_repeated_$bit"]
+  set upper [odb::dbInst_create $block $repeater_master "link_repeater_north_$bit"]
+  set relayed [odb::dbNet_create $block "link_relayed_$bit"]
   $second_d disconnect
-  $second_d connect $repeated
+  $second_d connect $relayed
   [$repeater findITerm A] connect $driven
   [$repeater findITerm Y] connect $repeated
+  [$upper findITerm A] connect $repeated
+  [$upper findITerm Y] connect $relayed
   # The stage 1 flop drives a 300 um run alone, so it takes the strongest drive that its scan twin
   # fits in the row.
   $first swapMaster [[ord::get_db] findMaster [regsub {x[0-9]+_} [[$first getMaster] getName] x3_]]
   lock_at $first $x [lindex $south_rows [expr {$bit % 3}]] $flop_reserve
   lock_at $second $x [lindex $north_rows [expr {$bit % 3}]] $flop_reserve
   lock_at $repeater $x [lindex $repeater_rows [expr {$bit % 2}]] 0
+  lock_at $upper $x [lindex $upper_rows [expr {$bit % 2}]] 0
 
   # Synthesis leaves an inverter behind the stage 1 flop, since the flops have QN only. It goes in
   # the channel between u_slice0 and u_slice1 on the bit's column, as a second repeater, since the
@@ -376,7 +385,7 @@ for {set bit 0} {$bit < 288} {incr bit} {
   }
 }
 
-puts "LINK 288 bits: stage 1 flops, inverters, repeaters and stage 2 flops placed and locked"
+puts "LINK 288 bits: stage 1 flops, inverters, two repeaters and stage 2 flops placed and locked"
 
 # BUMPS
 # Checkerboard on the bump grid: VDD_PC and VSS over the slices, VDD and VSS elsewhere. Each bump

@@ -23,7 +23,9 @@ report_stage 5_grt_routed
 report_clocks 5_grt_routed
 
 # REPAIR ON GLOBAL ROUTES
-repair_design -max_wire_length $max_wire_length
+# Slew is repaired 20% inside the limit, for the coupling that extraction adds to the estimate's
+# capacitance (10% to 70% per um on M3 to M6 in runs/parasitic_gap.rst).
+repair_design -max_wire_length $max_wire_length -slew_margin 20
 global_route -start_incremental
 route_crossings
 detailed_placement
@@ -37,6 +39,15 @@ global_route -start_incremental
 route_crossings
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_timing.rpt
+
+# Nets that timing repair changed are routed again, some of them round the crowded column beside the
+# regfiles, so slew is judged once more on their new routes.
+estimate_parasitics -global_routing
+repair_design -max_wire_length $max_wire_length -slew_margin 20
+global_route -start_incremental
+route_crossings
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_slew.rpt
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so the repair is expected to find nothing.
@@ -70,34 +81,35 @@ set link_nets 0
 set worst_slew 0.0
 set worst_pin ""
 set slow_pins {}
+set runs {}
 foreach inst [$block getInsts] {
   if {![string match link_repeater_* [$inst getName]]} continue
-  set nets [list [[$inst findITerm Y] getNet]]
+  dict set runs [[$inst findITerm Y] getNet] 1
   set net [[$inst findITerm A] getNet]
   while {1} {
-    lappend nets $net
+    dict set runs $net 1
     set driver [[$net getFirstOutput] getInst]
     if {[[$driver getMaster] findMTerm CLK] ne "NULL" || [$driver findITerm A] eq "NULL"} break
     set net [[$driver findITerm A] getNet]
   }
-  foreach net $nets {
-    incr link_nets
-    set layers {}
-    set outside 0
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      if {[over_slice $box]} { dict set layers [[$guide getLayer] getName] 1 }
-      if {[$box xMin] < $column_left || [$box xMax] > $column_right} { set outside 1 }
-    }
-    if {[dict size $layers] && [dict keys $layers] ne "M7"} { lappend off_layer "[$net getName] [dict keys $layers]" }
-    if {$outside} { lappend off_column [$net getName] }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set slew [get_property [get_pins $name] slew_max]
-      if {$slew > $worst_slew} { set worst_slew $slew; set worst_pin $name }
-      if {$slew > 320.0} { lappend slow_pins [format "%s %.1f" $name $slew] }
-    }
+}
+foreach net [dict keys $runs] {
+  incr link_nets
+  set layers {}
+  set outside 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[over_slice $box]} { dict set layers [[$guide getLayer] getName] 1 }
+    if {[$box xMin] < $column_left || [$box xMax] > $column_right} { set outside 1 }
+  }
+  if {[dict size $layers] && [dict keys $layers] ne "M7"} { lappend off_layer "[$net getName] [dict keys $layers]" }
+  if {$outside} { lappend off_column [$net getName] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > $worst_slew} { set worst_slew $slew; set worst_pin $name }
+    if {$slew > 320.0} { lappend slow_pins [format "%s %.1f" $name $slew] }
   }
 }
 puts [format "LINK %d runs, %d leave the slice column, %d over a slice not on M7 alone; worst slew %.1f ps at %s, %d pins over 320 ps" \

@@ -4,8 +4,11 @@ set place_density 0.6
 # TIMING REPAIR
 set setup_margin 120  ;# ps: on the 100 worst endpoints extraction read 103 ps below global route, 90% of them within 125 ps
 set hold_margin 10
-set eco_setup_margin 10   ;# ps, on extracted wires, where only misses are repaired
-set eco_hold_margin 5     ;# ps: the slice's ECO at 16 ps put in 1,592 hold buffers and routed 10,925 nets again
+# The ECO routes every net again, which moved repaired endpoints by up to 30 ps (setup) and 8 ps (hold)
+# in its first round on the 566.19 um outline.
+set eco_setup_margin 40   ;# ps, on extracted wires, where only misses are repaired
+set eco_hold_margin 15    ;# ps
+set eco_slew_margin 20    ;# percent
 
 # LONG NETS
 # Repair gives every longer net a repeater. A BUFx4 at the slow corner driving M3 (36 ohm/um) with the

@@ -31,8 +31,8 @@ proc load_stage {db {tree_built 0}} {
 }
 
 # LINK BUS
-# Each link bit keeps the one repeater that the floorplan gives it. Repair would otherwise buffer the
-# two long segments by the placement estimate, which puts 2.6 times M7's resistance on them, and the
+# Each link bit keeps the two repeaters that the floorplan gives it. Repair would otherwise buffer the
+# long segments by the placement estimate, which puts 2.6 times M7's resistance on them, and the
 # extra buffers were legalized off the bit's column. The nets are released for hold repair only.
 proc hold_link_nets {state} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -209,5 +209,6 @@ proc report_stage {name} {
   report_design_area >> $report
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} \
     -format full_clock_expanded -digits 1 >> $report
-  puts "STAGE $name setup WNS $wns ps TNS $tns ps, hold WNS $hold_wns ps TNS $hold_tns ps"
+  puts "STAGE $name setup WNS $wns ps TNS $tns ps, hold WNS $hold_wns ps TNS $hold_tns ps,\
+    [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }

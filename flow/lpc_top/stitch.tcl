@@ -126,8 +126,9 @@ proc output_net {inst} {
   return $net
 }
 
-# A stage 1 link flop's QN is a link net that repair leaves alone. A long hop from it gets a buffer
-# of its own beside the flop, so that the hop can be buffered like any other net.
+# A stage 1 link flop's QN is a link net that repair leaves alone. Every hop from it gets a buffer of
+# its own beside the flop, so that the hop can be buffered and delayed like any other net. Without one,
+# the ECO could not mend a hold miss of 8 ps at the next flop's SI (stage1_south[157], fast corner).
 proc hop_buffer {source net} {
   set name "scan_hop_[incr ::hop_buffers]"
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
@@ -137,11 +138,6 @@ proc hop_buffer {source net} {
   $buffer setLocation {*}[$source getLocation]
   $buffer setPlacementStatus PLACED
   return $output
-}
-proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  expr {double(abs($ax - $bx) + abs($ay - $by)) / $::dbu}
 }
 set held {}
 foreach net [$block getNets] {
@@ -155,7 +151,7 @@ dict for {index flops} $chains {
   set previous [port_net "scan_in\[$index\]"]
   set source ""
   foreach inst $flops {
-    if {$source ne "" && [dict exists $held [$previous getName]] && [distance $source $inst] > 20.0} {
+    if {$source ne "" && [dict exists $held [$previous getName]]} {
       set previous [hop_buffer $source $previous]
     }
     set si [$inst findITerm SI]
