@@ -5,9 +5,10 @@ set place_density 0.6
 set setup_margin 120  ;# ps: on the 100 worst endpoints extraction read 103 ps below global route, 90% of them within 125 ps
 set hold_margin 10
 # The ECO routes every net again, which moved repaired endpoints by up to 30 ps (setup) and 8 ps (hold)
-# in its first round on the 566.19 um outline.
+# in its first round on the 566.19 um outline. A hold margin of 15 ps took 1,331 hold buffers there,
+# against 253 at 5 ps.
 set eco_setup_margin 40   ;# ps, on extracted wires, where only misses are repaired
-set eco_hold_margin 15    ;# ps
+set eco_hold_margin 10    ;# ps
 set eco_slew_margin 20    ;# percent
 
 # LONG NETS
