@@ -40,17 +40,6 @@ route_crossings
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_timing.rpt
 
-# Nets that timing repair changed are routed again, some of them round the crowded column beside the
-# regfiles, so slew is judged once more on their new routes. The incremental route starts first: outside
-# it, each repeater that the repair made routed the changed nets again at once, and the repair had not
-# finished 39,188 nets after 25 minutes.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -max_wire_length $max_wire_length -slew_margin 20
-route_crossings
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_slew.rpt
-
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so the repair is expected to find nothing.
 repair_antennas -iterations 5 -ratio_margin 30
