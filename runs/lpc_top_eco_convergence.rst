@@ -1,0 +1,135 @@
+Top ECO convergence: crossing bound, link runs, detoured nets
+=============================================================
+
+The first ECO round on the routed top in the 566.19 um outline (development build at 7d74a06,
+`lpc_top_global_route_regions <lpc_top_global_route_regions.rst>`__) left setup at -20.4 ps, hold at
+-8.0 ps and 170 pins over the slew limit. We read its database and the route's before it to find why the
+round did not close, and changed the flow at each cause.
+
+Register port read across from reg_clk
+--------------------------------------
+
+The worst path before and after the round ran from ``u_reg_port.xfer_addr[4]`` (``reg_clk``) through the
+read multiplexer to ``u_reg_port.read_hold[13]`` (``clk``), under a ``max_delay`` of one ``clk`` period.
+The multiplexer's gates were placed from y = 484 um down to y = 189 um and back up to 415 um, along the
+column beside the slices, so two of its nets carry 70 to 75 fF.
+
+The transfer fields are loaded at the ``reg_clk`` edge that raises ``req_out`` and are read only under
+``perform``, which follows the second stage of the request synchronizer. The first ``clk`` edge that can
+take ``req_out`` therefore comes two periods before the edge that loads ``read_hold`` or a command
+register. The fields' paths are now bounded to two periods less 352 ps (2,000 ps) for the skew between the
+synchronizer's first stage and the registers that capture them. Every other path from ``reg_clk`` to
+``clk`` keeps one period. The crossing entry in ``signoff/lpc_top.toml`` gives the same reason.
+
+On the route's SPEF, read with the new SDC, the 14 field registers match the exception and the worst
+field path reads +670.8 ps (required 1,975.8 ps, arrival 1,305.1 ps). The worst path of the design is then
+``u_slice3`` to ``u_axi.rq_entry[12][31]`` at -64.3 ps.
+
+Slew misses that the round left
+-------------------------------
+
+Of the 170 pins over 320 ps after the round, 127 were already over it on the route's SPEF, and 43 were
+not (31 of them above 250 ps before). The worst, ``wire5187/A``, read 876 ps before and 870 ps after.
+
+We opened ``6_fill.odb`` as the round does (wires dropped, a new global route, the route's SPEF read after
+it, the parasitics source set to global routing, an incremental route started) and ran its
+``repair_design``:
+
+.. list-table:: Slew at the slow corner in the probe session (ps)
+   :header-rows: 1
+
+   * - pin
+     - SPEF
+     - after repair_design
+   * - ``wire5187/A``
+     - 876.3
+     - 876.3
+   * - ``place2685/A``
+     - 804.1
+     - 804.1
+   * - ``wire4655/A``
+     - 735.1
+     - 320.0
+   * - ``place3933/A``
+     - 706.6
+     - 706.6
+
+The repair found 252 slew violations against the 471 pins that the SPEF gives, and left the rest. It
+judges each net on its new global route. The round then restores the global route stage's guides to every
+net whose pins did not change, and those guides lead such nets round the column beside the regfiles.
+``net4655`` has 96 um between its pins; its guides hold 162 um of M7, 71 um of M5, 67 um of M4 and 48 um
+of M6, and its route in the round 143, 69, 59 and 32 um with 120 vias. The route follows the guides, so the
+net came out as before.
+
+Link runs
+---------
+
+46 of the violators are the link bus's runs from the repeater between ``u_slice1`` and ``u_slice2`` to the
+stage 2 flops in the north strip, 280 um of M7. ``link_repeated_240`` reads 3,757 ohm and 66.0 fF in the
+round's SPEF, 0.236 fF/um against the estimate's 0.147 (the neighbouring bits couple), and up to 545 ps of
+slew at its flop. In 31 of them the round's repair had put a BUFx24 at the column end of the run, which the
+router then led onto M3.
+
+Hold
+----
+
+The hold miss left at -8.0 ps is the scan input of ``u_link_pipe.stage1_south[157]``, which hangs on
+``stage1_south[156]``'s QN. That net is a link net, which repair leaves alone, so no hold buffer could go
+there. The other misses (-3.3 to -1.1 ps) had been repaired to +5 ps on the estimate.
+
+Changes
+-------
+
+- ``flow/lpc_top.sdc``: the transfer fields' bound of 2,000 ps, as above.
+- ``flow/lpc_top/floorplan.tcl``: a second repeater per link bit (``link_repeater_north_*``) in the
+  channel between ``u_slice2`` and ``u_slice3``, so that no run spans more than one slice. The floorplan
+  check counts both sets, and its bad case still fails it.
+- ``flow/lpc_top/stitch.tcl``: a scan hop buffer after every stage 1 link flop, not only after long hops
+  (288 buffers), so that hold repair can delay the hop.
+- ``flow/lpc_top/grt.tcl``: slew repaired 20% inside the limit at global route, for the coupling that
+  extraction adds (`parasitic_gap <parasitic_gap.rst>`__).
+- ``flow/lpc_top/setup.tcl``: each stage's summary line gives the slew and capacitance violations too.
+- ``flow/lpc_top/eco.tcl`` and ``settings.tcl``: slew repaired 20% inside the limit, setup margin 40 ps
+  and hold margin 10 ps from the round's spread (repaired endpoints moved by up to 30 ps and 8 ps), and
+  every net that is still over the slew or capacitance limit after the repair keeps its new guides.
+
+The round's script up to the route ran on the old ``6_fill.odb`` with these settings (hold margin 15 ps at
+that time): the repair found 437 slew violations and inserted 343 buffers in 396 nets, 116 nets over the
+limits kept their new guides, setup repair ended at +41.8 ps on its estimate, and hold repair put in 1,331
+buffers, against 253 at 5 ps, which is why the hold margin is 10 ps.
+
+Global route
+------------
+
+The top was built again from its floorplan with these changes (development worktree, 9 threads, the
+slice's views of the empty build at 072669d). A second slew repair after timing repair was tried as well.
+Started outside an incremental route, each repeater that it made routed the changed nets again at once,
+and it had not got through its 39,188 nets after 25 minutes. Inside an incremental route the repair took
+a few minutes (132 slew violations at 20%, 616 buffers in 407 nets), but the incremental route's end had
+not finished after 17 minutes in the crowded column. It was left out, so the slew that timing repair
+leaves is mended by the ECO.
+
+.. list-table:: End of global route, estimate at the slow corner
+   :header-rows: 1
+
+   * - build
+     - setup WNS
+     - hold WNS
+     - slew violations
+     - link runs, worst slew
+     - clk skew (SS)
+   * - 7d74a06
+     - +56.2 ps
+     - +8.1 ps
+     - not counted
+     - 864, 227.7 ps
+     - 65.4 ps
+   * - this build
+     - +28.5 ps
+     - +10.0 ps
+     - 140 (179 on the first route, 558 buffers in 382 nets)
+     - 1,152, 174.9 ps
+     - 44.1 ps
+
+Setup repair started at -245.9 ps against its 120 ps margin and ended at +37.6 ps on its estimate. The
+stage ended at +28.5 ps after hold repair and the incremental routes.
