@@ -153,6 +153,12 @@ record says:
   the route's extraction before the ECO (`runs/lpc_top_global_route_regions.rst`);
 - equivalence proofs of surviving mutants (`make mutant-proofs`, `make proof-case`, outside CI): top
   mutants 15 and 102 proved, slice mutant 10 undecided.
+- the register port's transfer fields bounded to two `clk` periods less 352 ps (2,000 ps) across from
+  `reg_clk`, since they are read only two edges after the request's first capture; a second repeater per
+  link bit between `u_slice2` and `u_slice3`; a scan hop buffer after every stage 1 link flop; slew repaired
+  20% inside the limit at global route and in the ECO; ECO margins of 40 ps (setup) and 10 ps (hold) from
+  its first round's spread; and every net that the ECO's repair leaves over the slew or capacitance limit
+  routed on its new guides (`runs/lpc_top_eco_convergence.rst`).
 
 Open (each measured miss of a sign-off run is a row of `signoff/pending`):
 - No `make signoff` has run since c5fd8d5, and none in the new outline. The top has been routed in it in a
