@@ -54,6 +54,11 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+[[extra_bench]]
+top = "lpc_slice_tb"
+files = ["tb/lpc_tb_pkg.sv", "tb/lpc_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # DIE OUTLINE
 # The freeze's area (53% starting utilization, 175.392 x 126.360 um) in the shape that lets the top stack
 # four slices within twelve bump rows (flow/lpc_slice/settings.tcl gives the derivation).
