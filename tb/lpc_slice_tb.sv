@@ -143,7 +143,8 @@ module lpc_slice_tb;
   int  aw_pct = 80;
   int  rd_delay_min = 6;
   int  rd_delay_max = 30;
-  bit  aw_stalled = 1'b0;
+  bit  aw_stalls = 1'b0;     // the AW side stops now and then for 10 to 40 cycles
+  int  aw_stall_left = 0;
 
   // counts
   int     write_backs = 0;
@@ -394,7 +395,11 @@ module lpc_slice_tb;
 
       // The top's staging queue holds WB_CREDITS entries, and an entry's credit returns when its AW
       // issues.
-      if (stage_queue.size() > 0 && !aw_stalled && chance(aw_pct)) begin
+      if (aw_stall_left > 0)
+        aw_stall_left--;
+      else if (aw_stalls && random_range(0, 199) == 0)
+        aw_stall_left = random_range(10, 40);
+      if (stage_queue.size() > 0 && aw_stall_left == 0 && chance(aw_pct)) begin
         write = stage_queue.pop_front();
         write.ready = cycle + random_range(b_delay_min, b_delay_max);
         write.error = chance(b_error_pct);
@@ -559,15 +564,9 @@ module lpc_slice_tb;
     slice_reset();
 
     // evictions with write responses held up to 60 cycles and the AW side stalled at times
-    fork
-      traffic(300, 8'h10, 3, 8, 70);
-      repeat (6) begin
-        step(random_range(100, 300));
-        aw_stalled = 1'b1;
-        step(random_range(10, 40));
-        aw_stalled = 1'b0;
-      end
-    join
+    aw_stalls = 1'b1;
+    traffic(300, 8'h10, 3, 8, 70);
+    aw_stalls = 1'b0;
     quiet("evictions");
 
     // responses held long enough for the misses to use every slot
