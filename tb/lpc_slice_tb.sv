@@ -193,7 +193,7 @@ module lpc_slice_tb;
   // PENDING CHECK
   // A slot is busy from the push of its write-back until the write's response, and wb_pending follows
   // the list one cycle later. The response reaches the list through the slice's input register, so
-  // wb_pending is still high in the cycle after it and must be low PENDING_FALL cycles later. A
+  // wb_pending is still high in the cycle after it and may stay high for PENDING_FALL cycles after it. A
   // write-back held in the slice's staging register for a credit is busy before the port shows it.
   function automatic void check_pending();
     bit     must_high;
