@@ -502,3 +502,103 @@ is unchanged.
 
 Sign-off's mutant check was not run again. Its own proof is unchanged, so it still lists all three as
 survivors, and the bars stand at 29 of 30 and 18 of 20. No proof covers the top with mutant 90.
+
+A slice bench for mutant 90
+---------------------------
+
+Mutant 90 holds the slice's output ``wb_pending`` at 0. The top reads that port only in FLUSHING, where
+the flush already waits for the same write-backs, so we gave the slice a bench of its own
+(``tb/lpc_slice_tb.sv``), registered as an ``[[extra_bench]]`` of ``signoff/lpc_slice.toml`` at seeds 1
+and 2. It instantiates ``lpc_slice`` alone and plays the top's side of every port as the specification
+describes it: requests under ``REQ_CREDITS``, a response credit returned as each response leaves the
+top's queue, line reads under ``RD_CREDITS`` with one fill at a time after ``fill_ack``, write-backs into
+a staging queue of ``WB_CREDITS`` entries whose credit returns when the AW issues, write responses held
+for a drawn delay, ``flush_start`` pulses and the sequencer's slice reset of 8 edges.
+
+The check follows Write-back list and Idle and status outputs in the specification: a slot is busy while
+its write is unacknowledged, and ``wb_pending`` (some slot busy) lags the list by one cycle. The bench sees
+a write-back when it leaves on ``wb_valid`` and its end when the bench sends the write response, which
+enters the slice through its input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - ``wb_pending``
+   * - from the cycle after a write-back leaves on ``wb_valid`` to the cycle after its write response
+     - must be 1
+   * - up to 3 cycles after the response (input register, list, ``wb_pending`` register), up to 6 cycles
+       after the top's staging queue was full (a write-back waiting for a credit is already busy), and up
+       to 3 cycles after the slice reset is asserted
+     - may be 1
+   * - every other cycle after the first reset, failed slots included
+     - must be 0
+
+The scenario runs evictions over three sets with the AW side stalling now and then, misses with write
+responses held 300 to 500 cycles so that all 16 slots are busy, a flush whose write-backs fail at random
+(every slot ends failed) and a second flush that retries them, a flush under traffic, and a slice reset
+with at least four writes outstanding, followed by a last flush. The bench also predicts every response,
+holds the slice to its credits, checks ``idle``, the error count and first failing line, ``flush_err``
+and each retry's line, and compares DRAM with every touched line after each flush without errors.
+
+At seeds 1 and 2 on the RTL (678f733, ``run_bench.py --extra-bench``, 43 s with the build)::
+
+    slice bench: 390 write-backs (16 retries), at most 16 outstanding, 874 responses, wb_pending checked high in 7017 cycles and low in 2755, 9827 cycles
+    slice bench: 393 write-backs (16 retries), at most 16 outstanding, 875 responses, wb_pending checked high in 7039 cycles and low in 2778, 9874 cycles
+
+Each run takes about 0.05 s of simulation. ``tests/cases/wb_pending_stuck_low.sed`` makes mutant 90's
+change (``wb_pending <= 1'b0`` in place of ``|busy_q``) and drops the assertions, and ``make bench-case``
+runs the slice bench on that copy, which fails at both seeds with the new check. The whole target passed
+at 678f733 in 13 min 14 s, all eight cases failing as they should, the slice bench's last::
+
+    bench: seed1: ERROR at cycle 163: wb_pending low while the write-back to slot 0 sent in cycle 162 is outstanding
+    bench: seed2: ERROR at cycle 117: wb_pending low while the write-back to slot 0 sent in cycle 116 is outstanding
+    bench: the case fails as it should (seed1, seed2)
+
+Runs
+~~~~
+
+All runs used three cores (``-j 3``). ``signoff run signoff/lpc_slice.toml --only design,bench`` at 678f733
+passed in 73 s (design 14 of 14, bench 15 of 15 in 71 s). Its bench check runs only the bench of
+``designs/lpc_slice.json``, so the 15 items are those of before and the extra bench is not among them.
+The extra bench runs on the unmutated RTL in coverage and in the mutant check.
+
+The first run with coverage and mutants, at d503e4e, failed after 3 min 51 s. Both checks build with
+Verilator's split C++ functions, and the forked process that drew the AW stalls lost its variable::
+
+    ERROR coverage     1 of 2 items passed, 210 s
+            error run: make exited with 2: Vbench___024root__0.cpp:243:79: error: '__Vfork_1__sync' was not declared in this scope
+    ERROR mutants      0 of 1 items passed, 230 s
+
+The stalls are now drawn in the top-side block (678f733). ``signoff run signoff/lpc_slice.toml --only
+design,bench,coverage,mutants`` then passed in 15 min 42 s, 938 s of it in the mutant check::
+
+    PASS  coverage     3 of 3 items passed, 264 s
+    PASS  mutants      2 of 2 items passed, 938 s
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 10 (all): rtl/lpc_pending_table.sv:154: u_flush.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_pending.replay_pick_q
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 93 (control): rtl/lpc_slice.sv:483: bist_we stuck at 1 in 'bist_busy ? bist_we : pipe_tag_we[w]', in the logic of g_sram[2].tag_we
+
+``mutants.csv`` gives ``90,control,caught,lpc_slice_tb.seed=2``, and the run's log shows the new check's
+message from cycle 117 on. Coverage stayed at 556 of 556 lines and 270 of 270 branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - a7adf81
+     - 678f733
+   * - mutants, all
+     - 29 of 30, survivor 10
+     - 29 of 30, survivor 10
+   * - mutants, control
+     - 18 of 20, survivors 90 and 93
+     - 19 of 20, survivor 93
+   * - control at a release (the design's own bench alone)
+     - 18 of 20
+     - 18 of 20
+
+An extra bench does not count at a release, so there 90 is still a survivor of the control draw, which
+remains above its bar. Not run: the lock check, gate-level simulation and the rest of the slice's
+sign-off, and the top's function set, whose bench is unchanged.
