@@ -46,7 +46,7 @@ only; no `make signoff` from a clean checkout has passed, and the top is not sig
 | hit throughput, sustained stream over the slices | at least 1,000 per 1,000 cycles | 1,000 | bench run workload, `make function` |
 | bench runs (12, from the specification) | all pass | 12 of 12, and at seeds 1 to 12 | mutant checks and `make bench-seeds` at 745de76 |
 | mutants, top level | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; survivors 15 and 102 proved equivalent to the RTL by k-induction (102 under two stated assumptions) | top function set at 745de76; proofs by `make mutant-proofs`, `runs/lpc_top_mutants.rst` |
-| mutants, slice level | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20; survivors 10 and 93 proved equivalent to the RTL at the slice's outputs, one cycle at a time from reset; 90 not equivalent at the slice's outputs (it clears the slice's own `wb_pending`), argued equivalent at the top only | slice mutant check at 745de76 and again at a7adf81; proofs by `make mutant-proofs`, `runs/lpc_slice_mutants.rst` |
+| mutants, slice level | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (18 of 20 by the design's own bench, which is what a release counts); survivors 10 and 93 proved equivalent to the RTL at the slice's outputs, one cycle at a time from reset; 90 caught by the slice bench's `wb_pending` check | slice mutant check at 678f733 with the slice bench (earlier at 745de76 and a7adf81); proofs by `make mutant-proofs`, `runs/lpc_slice_mutants.rst` |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) at both levels | `make function`, slice sign-off run |
 | slice setup slack, func, SS / TT / FF | at least 0 | +20.0 / +203.2 / +267.2 ps | slice run |
 | slice hold slack, func and shift, SS / TT / FF | at least 0 | +5.1 / +4.0 / +4.4 ps | slice run |
@@ -153,7 +153,10 @@ record says:
   the route's extraction before the ECO (`runs/lpc_top_global_route_regions.rst`);
 - equivalence proofs of surviving mutants (`make mutant-proofs`, `make proof-case`, outside CI): top
   mutants 15 and 102 proved by k-induction, slice mutants 10 and 93 proved one clock cycle at a time with
-  the flops that both copies share held once; slice mutant 90 found to change the slice's own output.
+  the flops that both copies share held once; slice mutant 90 found to change the slice's own output;
+- a bench of the slice alone (`tb/lpc_slice_tb.sv`, an extra bench of the slice's sign-off) that checks
+  `wb_pending` against the write-backs sent and not yet answered, and catches slice mutant 90
+  (`runs/lpc_slice_mutants.rst`).
 
 Open (each measured miss of a sign-off run is a row of `signoff/pending`):
 - No `make signoff` has run since c5fd8d5, and none in the new outline. The top has been routed in it in a
@@ -183,7 +186,7 @@ Open (each measured miss of a sign-off run is a row of `signoff/pending`):
 - The register port's reset change (976c773) has been run on the RTL only, and the top synthesized from
   it; gate-level simulation, equivalence, the crossings check and the netlist reset simulation have not
   run on it (`runs/reg_port_reset.rst`).
-- Top mutants 15 (all) and 102 (control) and slice mutants 10 (all), 90 and 93 (control) survive the
+- Top mutants 15 (all) and 102 (control) and slice mutants 10 (all) and 93 (control) survive the
   sign-off command's mutant check. 15 and 102 are proved equivalent to the RTL by k-induction
   (`make mutant-proofs`, outside CI; 15 with every input free, 102 assuming the core reset at the start and
   the slice's reset outputs, which a proof on the slice gives), and `make proof-case` shows each proof failing
@@ -191,10 +194,12 @@ Open (each measured miss of a sign-off run is a row of `signoff/pending`):
   equivalent to the RTL at every output of the slice in every cycle after its reset (`make mutant-proofs`,
   one cycle at a time; 10 assuming a reset of at least two edges, 93 with every input free after the
   power-up reset and an SRAM that reads the old word in a cycle that writes), each with its bad case in
-  `make proof-case`. Mutant 90 is not equivalent at the slice's outputs, since the register it clears is the
-  slice's port `wb_pending`; that the top never shows it (a wait that the flush already makes) is argued
-  and not proved, and only a bench of the slice alone could catch it (`runs/lpc_slice_mutants.rst`).
-  Sign-off's own check still lists all five, and has not been run again.
+  `make proof-case`. Slice mutant 90, which holds the slice's port `wb_pending` at 0, is caught by the
+  slice bench (`tb/lpc_slice_tb.sv`, an extra bench of `signoff/lpc_slice.toml`), and the slice's mutant
+  check at 678f733 lists only 10 and 93 (19 of 20 in control). An extra bench does not count at a release,
+  where 90 is still a survivor of the design's own bench (18 of 20), because the top reads `wb_pending`
+  only where the flush already waits for it (`runs/lpc_slice_mutants.rst`). The top's check has not been
+  run again.
 - The slice is 1.5 times the plan's cell estimate even at the smallest pending table (line-state and
   pseudo-LRU flops).
 
@@ -203,7 +208,7 @@ Open (each measured miss of a sign-off run is a row of `signoff/pending`):
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lpc_pkg.sv` holds the sizes (`PENDING_ENTRIES`) |
-| `tb/` | top-level testbench, reference model, AXI memory model, SRAM and regfile models |
+| `tb/` | top-level testbench, the slice's own bench, reference model, AXI memory model, SRAM and regfile models |
 | `model/` | Murphi models of the slice's message protocol and pipeline |
 | `flow/` | ORFS synthesis settings, SDC by level and mode, own OpenROAD stages, `lpc.upf` |
 | `signoff/` | sign-off configurations and the specification's limits |
@@ -232,7 +237,7 @@ its netlist, and the floorplan and scan checks of both levels with their bad cas
 `cell-check`, `ir-maps` and `flat-timing`. Each step runs even when an earlier one failed, and
 `build/signoff/summary.txt` lists each result. Other targets: `make slice-place`, `make slice-layout`,
 `make top-place`, `make top-final`, `make model`, `make bench`, outside CI `make bench-seeds` (every run at
-seeds 1 to 12) and `make bench-case` (the reset, flush-bound and four slice-mutant checks, each on its bad
+seeds 1 to 12) and `make bench-case` (the reset, flush-bound and five slice-mutant checks, each on its bad
 case), `make mutant-proofs` (the equivalence proofs of surviving mutants, with yosys and sby) and `make proof-case`
 (each proof on a change that is not equivalent), and `make integration-tables`, which writes the outline, bump and pin tables of `doc/integration.rst`
 from the top's floorplan database.
