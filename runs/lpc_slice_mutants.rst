@@ -549,7 +549,8 @@ At seeds 1 and 2 on the RTL (678f733, ``run_bench.py --extra-bench``, 43 s with 
 Each run takes about 0.05 s of simulation. ``tests/cases/wb_pending_stuck_low.sed`` makes mutant 90's
 change (``wb_pending <= 1'b0`` in place of ``|busy_q``) and drops the assertions, and ``make bench-case``
 runs the slice bench on that copy, which fails at both seeds with the new check. The whole target passed
-at 678f733 in 13 min 14 s, all eight cases failing as they should, the slice bench's last::
+in 13 min 14 s at 0a8bffd (a comment change after 678f733), all eight cases failing as they should, the
+slice bench's last::
 
     bench: seed1: ERROR at cycle 163: wb_pending low while the write-back to slot 0 sent in cycle 162 is outstanding
     bench: seed2: ERROR at cycle 117: wb_pending low while the write-back to slot 0 sent in cycle 116 is outstanding
