@@ -133,3 +133,42 @@ leaves is mended by the ECO.
 
 Setup repair started at -245.9 ps against its 120 ps margin and ended at +37.6 ps on its estimate. The
 stage ended at +28.5 ps after hold repair and the incremental routes.
+
+Detailed route
+--------------
+
+The route stage ran its twelve passes in 6,174 s (the first 35 minutes of its first pass shared six cores
+with a CI trial): 46,262, 5,959, 3,359, 399, 119, 55, 38, then 2, 2, 1 and 1 violations. The stage's own
+summary::
+
+    DRC 1 violations: {slice east edge} 1
+      slice east edge, Metal Spacing on M2: 1
+    ROUTE 0 nets with two or more pins and no wire
+    STAGE 5_route setup WNS -104.3 ps TNS -2559.6 ps, hold WNS -19.6 ps TNS -74.7 ps, 317 slew and 0 capacitance violations
+
+.. list-table:: Route stage, extracted, slow corner for setup and fast for hold
+   :header-rows: 1
+
+   * - build
+     - setup WNS / TNS
+     - hold WNS / TNS
+     - slew violations
+     - router violations
+   * - 7d74a06
+     - -153.2 / -2,277.7 ps
+     - -11.7 / -711.9 ps
+     - 471
+     - 2
+   * - this build
+     - -104.3 / -2,559.6 ps
+     - -19.6 / -74.7 ps
+     - 317
+     - 1
+
+The register port's read no longer appears among the 30 worst paths. The worst is a write-back data bit of
+``u_slice1`` into the write-back buffer, ``u_rail_seq.g_clamp[4].open_q`` through the clamp
+``g_slice_edge[1].u_iso_wb_data.g_bit[52].u_clamp`` (AND2x2, 64.1 fF at 533 ps of slew) and ``place2710``
+(BUFx3, 52.7 fF, 363.5 ps) to ``u_axi.wq_entry[3][52]``: the same long nets in the column beside the
+regfiles that the ECO's slew repair has to split. Setup lost 133 ps against the end of global route. The
+worst hold misses are ``scan_in[20]``, ``scan_in[18]`` and ``scan_in[21]`` into ``u_slice3`` (-19.6 to
+-9.6 ps at the fast corner).
