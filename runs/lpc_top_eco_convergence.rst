@@ -172,3 +172,47 @@ The register port's read no longer appears among the 30 worst paths. The worst i
 regfiles that the ECO's slew repair has to split. Setup lost 133 ps against the end of global route. The
 worst hold misses are ``scan_in[20]``, ``scan_in[18]`` and ``scan_in[21]`` into ``u_slice3`` (-19.6 to
 -9.6 ps at the fast corner).
+
+ECO, first round
+----------------
+
+The ECO stage ran one round (``ECO_ROUNDS=1``, 5,213 s) on the routed database::
+
+    [INFO RSZ-0034] Found 302 slew violations.
+    [INFO RSZ-0038] Inserted 177 buffers in 282 nets.
+    ECO round 1: 74 nets over the slew or capacitance limit after repair keep their new guides
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 141 hold buffers.
+    ECO round 1: 394 cells changed, 779 nets with changed pins, 39019 nets to route again
+    ECO round 1: 25811 nets with unchanged pins keep their guides
+    ECO round 1: setup -104.3 ps, hold -19.6 ps, 317 slew and 0 capacitance violations before,
+                 setup -3.6 ps, hold 7.8 ps, 20 slew and 0 capacitance violations after, 5213 s
+
+Setup repair ended at +0.6 ps on its estimate, short of the 40 ps margin. Its detailed route left 15
+violations after the twelfth pass (57,105, 9,654, 6,773, 2,123, 1,064, 772, 538, 408, 336, 104, 15, 15):
+seven M2 spacing markers at x = 190.458 um, on the slices' east edge, and eight shorts, spacing and
+cut-spacing markers on M5 to M7 and V5 at x = 207.8 to 208.3 um, y = 292 to 299 um, over the regfile
+``u_axi.u_wb_hi``.
+
+.. list-table:: ECO rounds on the 566.19 um outline, extracted
+   :header-rows: 1
+
+   * - build
+     - setup WNS / TNS
+     - hold WNS
+     - slew violations
+     - router violations
+   * - 7d74a06, round 1
+     - -20.4 / -109.5 ps
+     - -8.0 ps
+     - 170
+     - 5
+   * - this build, round 1
+     - -3.6 / -3.6 ps
+     - +7.8 ps
+     - 20
+     - 15
+
+The one setup miss is the output port ``axi_wvalid``, from ``u_rst_sync.rst_out_n`` through ``_26565_``
+(NOR2x2), against the port budget. No second round has run, and no sign-off run has read the full
+layout.
