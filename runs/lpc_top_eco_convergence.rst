@@ -101,7 +101,7 @@ buffers, against 253 at 5 ps, which is why the hold margin is 10 ps.
 Global route
 ------------
 
-The top was built again from its floorplan with these changes (development worktree, 9 threads, the
+The top was built again from its floorplan with these changes (development worktree at 86478a6, 9 threads, the
 slice's views of the empty build at 072669d). A second slew repair after timing repair was tried as well.
 Started outside an incremental route, each repeater that it made routed the changed nets again at once,
 and it had not got through its 39,188 nets after 25 minutes. Inside an incremental route the repair took

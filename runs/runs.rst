@@ -289,6 +289,26 @@ before routing. Area is the placed instance area, macros included.
      - 5 router violations; 170 slew violations
      - not read
      - `lpc_top_global_route_regions <lpc_top_global_route_regions.rst>`__
+   * - lpc_top in the 216 x 566.19 um outline on the slice views of 072669d, register port fields bounded to 2,000 ps, second link repeater, slew margin 20%
+     - 86478a6
+     - fill (after 12 detailed route passes)
+     - -104.3 (extracted); +28.5 (global route)
+     - -2,559.6 (extracted)
+     - -19.6 ps (extracted)
+     - 0
+     - 1 router violation (M2 spacing at a slice's east edge); 317 slew violations
+     - 95,340 (slices included, global route)
+     - `lpc_top_eco_convergence <lpc_top_eco_convergence.rst>`__
+   * - the same build, first ECO round with the new margins and guides; no second round, no sign-off run
+     - 86478a6
+     - ECO, round 1
+     - -3.6 (extracted)
+     - -3.6 (extracted)
+     - +7.8 ps (extracted)
+     - 0
+     - 15 router violations; 20 slew violations
+     - not read
+     - `lpc_top_eco_convergence <lpc_top_eco_convergence.rst>`__
 
 Bench
 -----

@@ -37,8 +37,11 @@ build folder on a new machine at 072669d (`make slice-layout` and `make slice-si
 sign-off run ended SIGNOFF PASS with the same figures: `runs/signoff.csv` came out unchanged.
 The top's figures marked "top run" come from a later development build of the top at c9cd609, from its
 floorplan to its sign-off run, on the slice of c5fd8d5 (`runs/lpc_top_ties_clocks.rst`); the own scripts,
-IR maps and flat timing were run again on that build. The slice is signed off in that development build
-only; no `make signoff` from a clean checkout has passed, and the top is not signed off.
+IR maps and flat timing were run again on that build. Figures marked "new outline" come from a development
+build of the top at 86478a6 in the 216 x 566.19 um outline, from its floorplan to the ECO's first round, on
+the slice's views of 072669d (`runs/lpc_top_eco_convergence.rst`); they are the flow's own extraction, and
+no sign-off run has read that layout. The slice is signed off in its development builds only; no
+`make signoff` from a clean checkout has passed, and the top is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -56,12 +59,12 @@ only; no `make signoff` from a clean checkout has passed, and the top is not sig
 | slice static IR, VDD and VSS | at most 0.6% | VDD 0.176%, VSS 0.193% | slice run |
 | slice power at TT, workload | | 40.0 mW (28.7 mW SRAMs, estimate) | slice run |
 | slice final netlist against the RTL (`rtl`, `equiv`) | pass | pass | slice run |
-| top detailed route | 0 violations | new outline: 2 after pass 12 (M2 spacing at a slice's east edge), before the ECO; old outline: route stage 93, ECO 91 after pass 12 | new outline: development build at 7d74a06 (`runs/lpc_top_global_route_regions.rst`); old: top run |
-| top setup slack, func, SS / TT / FF | at least 0 | -222.7 / +117.4 / +241.0 ps (240 endpoints at SS); -146.1 ps on the flow's extraction before the ECO, +29.7 ps at global route. New outline: -153.2 ps at SS on the route's extraction before the ECO, +56.2 ps at global route | top run; new outline: development build at 7d74a06 |
+| top detailed route | 0 violations | new outline: 1 after the route stage (M2 spacing at a slice's east edge) and 15 after the ECO's first round (M2 spacing at the slices' east edge, shorts and spacing on M5 to M7 over `u_axi.u_wb_hi`); old outline: route stage 93, ECO 91 | new outline: development build at 86478a6 (`runs/lpc_top_eco_convergence.rst`); old: top run |
+| top setup slack, func, SS / TT / FF | at least 0 | new outline, flow's extraction at SS: -3.6 ps after the ECO's first round (one endpoint, the port `axi_wvalid`), -104.3 ps before it, +28.5 ps at global route; TT and FF not read. Old outline: -222.7 / +117.4 / +241.0 ps | new outline: development build at 86478a6; old: top run |
 | top setup slack, shift, SS / TT / FF | at least 0 | +1,050.8 / +1,079.5 / +1,095.7 ps | top run |
-| top hold slack, func and shift, SS / TT / FF | at least 0 | +30.4 / +16.2 / +2.6 ps | top run |
+| top hold slack, func and shift, SS / TT / FF | at least 0 | new outline, flow's extraction at FF: +7.8 ps after the ECO's first round (-19.6 ps before it). Old outline: +30.4 / +16.2 / +2.6 ps | new outline: development build at 86478a6; old: top run |
 | top clocks: latency (clk, SS), skew, port skew, clock slew (TT) | as the limits | port skew 45.7 ps (SS), clock slew 29.5 ps (TT); every clock item passes | top run |
-| top slew and capacitance | Liberty and SDC limits | 230 pins over 320 ps at SS (65 at TT, 60 at FF), worst 824.6 ps on long nets after the ECO; the tie net is split; capacitance passes | top run |
+| top slew and capacitance | Liberty and SDC limits | new outline, flow's extraction at SS: 20 slew violations after the ECO's first round (317 before it), capacitance passes. Old outline: 230 pins over 320 ps at SS, worst 824.6 ps | new outline: development build at 86478a6; old: top run |
 | top LVS | clean | 5 shorts: four on M7 at the slices' east edge, one to VDD on M3 at (189.6, 184.1 um) | top run |
 | top DRC (deck on 273 of 1,364 windows) | clean | 8: M7.S.1 at the slices' east edge | top run |
 | top static IR, VDD / VSS / VDD_PC | at most 1.8% | 2.40% / pass / 2.12% (nine feed points a bump); with the slices' own drop added, VSS 2.20%, VDD_PC 2.85% | top run and `ir-maps` |
@@ -165,12 +168,17 @@ record says:
   (`runs/lpc_slice_mutants.rst`).
 
 Open (each measured miss of a sign-off run is a row of `signoff/pending`):
-- No `make signoff` has run since c5fd8d5, and none in the new outline. The top has been routed in it in a
-  development build at 7d74a06 (2 router violations), but its ECO had not finished and no sign-off run has
-  read it: setup -153.2 ps and hold -11.7 ps on the route's extraction, 209 ps of setup lost against the
-  global-route estimate, whose margin is 120 ps; after the ECO's first round setup -20.4 ps, hold -8.0 ps,
-  170 slew violations and 5 router violations (`runs/lpc_top_global_route_regions.rst`). The global
-  route still counts M7 over the regfiles and beside the slices' edges at twice its free tracks.
+- No `make signoff` has run since c5fd8d5, and none in the new outline. A development build of the top at
+  86478a6 (the top flow of main at 6a4939c, slice views of 072669d) routed to 1 violation, and one
+  ECO round took it to setup -3.6 ps (the port `axi_wvalid`), hold +7.8 ps and 20 slew violations on the
+  flow's extraction, with 15 router violations left by the ECO's route (7 M2 spacing markers on the
+  slices' east edge, 8 shorts and spacing markers on M5 to M7 over the regfile `u_axi.u_wb_hi`)
+  (`runs/lpc_top_eco_convergence.rst`). No second ECO round, no views, GDS or full sign-off run has read
+  it. The route still loses 133 ps of setup against global route, and the global route still counts M7
+  over the regfiles and beside the slices' edges at twice its free tracks.
+- `make signoff` takes about 6.5 hours at the pinned thread counts (slice layout about 2 hours, top route
+  about 1.7 hours and each ECO round about 1.5 hours, sign-off runs and own scripts about an hour), so it
+  must start at the beginning of a working session.
 - Top (development build at c9cd609, old outline): setup -222.7 ps at SS after the ECO (-146.1 ps before
   it); 91 router violations, 5 LVS shorts and 8 M7.S.1 markers at the slices' pin edges; VDD 2.40% and
   VDD_PC 2.12% against 1.8%; 230 slew pins at SS. The fixes above address each cause; none is proven by a
