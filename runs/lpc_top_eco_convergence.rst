@@ -216,3 +216,50 @@ cut-spacing markers on M5 to M7 and V5 at x = 207.8 to 208.3 um, y = 292 to 299 
 The one setup miss is the output port ``axi_wvalid``, from ``u_rst_sync.rst_out_n`` through ``_26565_``
 (NOR2x2), against the port budget. No second round has run, and no sign-off run has read the full
 layout.
+
+Sign-off timing on the ECO's database
+-------------------------------------
+
+``signoff run signoff/lpc_top.toml --only timing`` read the ECO's final database (``final.odb``, the first
+round's) in the development worktree, with the signoff configuration of 86478a6 (9.5 minutes)::
+
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 20 pins over; worst place3945/A 0.6132 ns (at most 0.32), wire4483/A 0.5916 ns (at most 0.32)
+    FAIL  slack        48 of 49 items passed
+            fail pending/setup/func/SS: nothing fails under the pending row lpc_top:slack:setup/func/SS: remove the row
+    PASS  corners      11 of 11 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+
+.. list-table:: Sign-off's timing figures, extracted by the tool
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup slack, func
+     - +12.6 ps
+     - +120.0 ps
+     - +177.2 ps
+   * - setup slack, shift
+     - +872.7 ps
+     - +958.6 ps
+     - +1,006.4 ps
+   * - hold slack, func and shift
+     - +30.1 ps
+     - +17.5 ps
+     - +7.8 ps
+   * - slew violations, func and shift
+     - 20
+     - 18
+     - 18
+
+Clock latency 565.2 ps, skew 60.3 ps, port skew 37.0 ps, clock slew 29.8 ps. Every setup and hold item
+passes, so the pending row for setup at func SS (from the old outline) no longer matches and the slack
+check fails on it alone. The flow's -3.6 ps at ``axi_wvalid`` reads +12.6 ps in sign-off's own extraction
+and port budget. The run left out every group but timing (no routing, DRC, LVS, IR or function checks),
+and the layout still has the ECO's 15 router violations.

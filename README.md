@@ -39,8 +39,8 @@ The top's figures marked "top run" come from a later development build of the to
 floorplan to its sign-off run, on the slice of c5fd8d5 (`runs/lpc_top_ties_clocks.rst`); the own scripts,
 IR maps and flat timing were run again on that build. Figures marked "new outline" come from a development
 build of the top at 86478a6 in the 216 x 566.19 um outline, from its floorplan to the ECO's first round, on
-the slice's views of 072669d (`runs/lpc_top_eco_convergence.rst`); they are the flow's own extraction, and
-no sign-off run has read that layout. The slice is signed off in its development builds only; no
+the slice's views of 072669d (`runs/lpc_top_eco_convergence.rst`); they are the flow's own extraction, except where
+`signoff run --only timing` is named, which is the only sign-off run that has read that layout. The slice is signed off in its development builds only; no
 `make signoff` from a clean checkout has passed, and the top is not signed off.
 
 | target | limit | measured | run |
@@ -60,11 +60,11 @@ no sign-off run has read that layout. The slice is signed off in its development
 | slice power at TT, workload | | 40.0 mW (28.7 mW SRAMs, estimate) | slice run |
 | slice final netlist against the RTL (`rtl`, `equiv`) | pass | pass | slice run |
 | top detailed route | 0 violations | new outline: 1 after the route stage (M2 spacing at a slice's east edge) and 15 after the ECO's first round (M2 spacing at the slices' east edge, shorts and spacing on M5 to M7 over `u_axi.u_wb_hi`); old outline: route stage 93, ECO 91 | new outline: development build at 86478a6 (`runs/lpc_top_eco_convergence.rst`); old: top run |
-| top setup slack, func, SS / TT / FF | at least 0 | new outline, flow's extraction at SS: -3.6 ps after the ECO's first round (one endpoint, the port `axi_wvalid`), -104.3 ps before it, +28.5 ps at global route; TT and FF not read. Old outline: -222.7 / +117.4 / +241.0 ps | new outline: development build at 86478a6; old: top run |
+| top setup slack, func, SS / TT / FF | at least 0 | new outline, sign-off's timing run on the ECO's first round: +12.6 / +120.0 / +177.2 ps (the flow's extraction read -3.6 ps at the port `axi_wvalid`; -104.3 ps before the ECO, +28.5 ps at global route). Old outline: -222.7 / +117.4 / +241.0 ps | new outline: development build at 86478a6, `signoff run --only timing`; old: top run |
 | top setup slack, shift, SS / TT / FF | at least 0 | +1,050.8 / +1,079.5 / +1,095.7 ps | top run |
-| top hold slack, func and shift, SS / TT / FF | at least 0 | new outline, flow's extraction at FF: +7.8 ps after the ECO's first round (-19.6 ps before it). Old outline: +30.4 / +16.2 / +2.6 ps | new outline: development build at 86478a6; old: top run |
+| top hold slack, func and shift, SS / TT / FF | at least 0 | new outline: +30.1 / +17.5 / +7.8 ps (-19.6 ps at FF on the flow's extraction before the ECO). Old outline: +30.4 / +16.2 / +2.6 ps | new outline: development build at 86478a6, `signoff run --only timing`; old: top run |
 | top clocks: latency (clk, SS), skew, port skew, clock slew (TT) | as the limits | port skew 45.7 ps (SS), clock slew 29.5 ps (TT); every clock item passes | top run |
-| top slew and capacitance | Liberty and SDC limits | new outline, flow's extraction at SS: 20 slew violations after the ECO's first round (317 before it), capacitance passes. Old outline: 230 pins over 320 ps at SS, worst 824.6 ps | new outline: development build at 86478a6; old: top run |
+| top slew and capacitance | Liberty and SDC limits | new outline: 20 pins over 320 ps at SS (18 at TT and FF), worst 613.2 ps at `place3945/A`, after the ECO's first round (317 before it); capacitance passes. Old outline: 230 pins at SS, worst 824.6 ps | new outline: development build at 86478a6, `signoff run --only timing`; old: top run |
 | top LVS | clean | 5 shorts: four on M7 at the slices' east edge, one to VDD on M3 at (189.6, 184.1 um) | top run |
 | top DRC (deck on 273 of 1,364 windows) | clean | 8: M7.S.1 at the slices' east edge | top run |
 | top static IR, VDD / VSS / VDD_PC | at most 1.8% | 2.40% / pass / 2.12% (nine feed points a bump); with the slices' own drop added, VSS 2.20%, VDD_PC 2.85% | top run and `ir-maps` |
@@ -173,8 +173,9 @@ Open (each measured miss of a sign-off run is a row of `signoff/pending`):
   ECO round took it to setup -3.6 ps (the port `axi_wvalid`), hold +7.8 ps and 20 slew violations on the
   flow's extraction, with 15 router violations left by the ECO's route (7 M2 spacing markers on the
   slices' east edge, 8 shorts and spacing markers on M5 to M7 over the regfile `u_axi.u_wb_hi`)
-  (`runs/lpc_top_eco_convergence.rst`). No second ECO round, no views, GDS or full sign-off run has read
-  it. The route still loses 133 ps of setup against global route, and the global route still counts M7
+  (`runs/lpc_top_eco_convergence.rst`). Sign-off's timing group on that database passes setup and hold at
+  every corner in both modes (setup +12.6 ps at SS) and fails only on the stale pending row for setup,
+  with 20 slew pins open. No second ECO round, no views, GDS or full sign-off run has read it. The route still loses 133 ps of setup against global route, and the global route still counts M7
   over the regfiles and beside the slices' edges at twice its free tracks.
 - `make signoff` takes about 6.5 hours at the pinned thread counts (slice layout about 2 hours, top route
   about 1.7 hours and each ECO round about 1.5 hours, sign-off runs and own scripts about an hour), so it
