@@ -263,3 +263,10 @@ passes, so the pending row for setup at func SS (from the old outline) no longer
 check fails on it alone. The flow's -3.6 ps at ``axi_wvalid`` reads +12.6 ps in sign-off's own extraction
 and port budget. The run left out every group but timing (no routing, DRC, LVS, IR or function checks),
 and the layout still has the ECO's 15 router violations.
+
+With the setup row removed from ``signoff/pending`` and the slew row brought to these figures, the same
+run gave::
+
+    PASS  slack        48 of 48 items passed
+    OPEN  electrical   7 of 13 items passed
+    SIGNOFF PARTIAL lpc_top (not signed off): 7 passed; open: electrical; not run: lock, design, ...
