@@ -8,7 +8,8 @@ SLICE_FLOW     := flow/lpc_slice
 SLICE_ORFS     := $(SLICE_DIR)/orfs
 SLICE_RESULTS  := $(SLICE_ORFS)/results/asap7/lpc_slice/base
 SLICE_RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lpc_slice.json"))["files"]))')
-SLICE_THREADS  := 6
+# Twelve threads: in make signoff the slice's layout runs beside the top's synthesis alone, on 15 cores.
+SLICE_THREADS  := 12
 
 # The platform sets its own DONT_USE_CELLS, so the list is given on ORFS's command line. DFFHQx4 has no
 # scan twin and must not appear in the netlist.

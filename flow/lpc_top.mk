@@ -8,7 +8,9 @@ TOP_SCRIPTS    := flow/lpc_top
 TOP_ORFS       := $(TOP_DIR)/orfs
 TOP_RESULTS    := $(TOP_ORFS)/results/asap7/lpc_top/base
 TOP_RTL        ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP_THREADS    := 9
+# Twelve threads: the top's layout runs beside the slice's sign-off run and the netlist simulations only.
+# Its detailed route peaked at 28.4 GB at 9 threads, which leaves room on a machine of 47 GB.
+TOP_THREADS    := 12
 TOP_SLICE_VIEWS ?= build/lpc_slice/views
 TOP_SLICE_FILES := $(TOP_SLICE_VIEWS)/lpc_slice.lef $(TOP_SLICE_VIEWS)/lpc_slice_slow.lib $(TOP_SLICE_VIEWS)/lpc_slice_fast.lib
 

@@ -5,9 +5,11 @@ load_stage $build/5_grt.odb 1
 # Last pass of the detailed router (the tool's default is 64); the ECO stage uses the same. In the run
 # with the first slice views, passes 0 and 1 took 24 and 22 minutes and brought 19,856 violations to
 # 4,132, and each later pass took about 4 minutes and removed about 5% of what was left (121 after pass
-# 20, most on the slices' pin edges, which the abstract then covered). Twelve passes keep the route and
-# the ECO inside a sign-off run of one working day; sign-off's drc judges what is left.
-set drt_end_iter 12
+# 20, most on the slices' pin edges, which the abstract then covered). In the build of 86478a6 the route
+# left 1 violation after pass 12 and the ECO 15 (104 after pass 10, 15 after passes 11 and 12), and each
+# pass after the tenth took under two minutes there. Twenty passes give the router eight more tries at
+# such a remainder for a few minutes; sign-off's drc judges what is left.
+set drt_end_iter 20
 detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter $drt_end_iter \
   -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build/reports/5_route_antennas.rpt

@@ -295,7 +295,7 @@ puts "ECO round $round: $restored nets with unchanged pins keep their guides"
 # the detailed router put there at the slice edges shorted to them.
 set_routing_layers -signal M2-M7 -clock M4-M7
 # The last pass is the route stage's (drt.tcl).
-set drt_end_iter 12
+set drt_end_iter 20
 set report $build/reports/6_eco_round$round
 detailed_route -output_drc $report.drc.rpt -droute_end_iter $drt_end_iter -verbose 1
 check_antennas -report_file $report.antennas.rpt
