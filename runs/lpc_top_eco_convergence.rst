@@ -270,3 +270,21 @@ run gave::
     PASS  slack        48 of 48 items passed
     OPEN  electrical   7 of 13 items passed
     SIGNOFF PARTIAL lpc_top (not signed off): 7 passed; open: electrical; not run: lock, design, ...
+
+Static IR on the same database
+------------------------------
+
+``signoff run signoff/lpc_top.toml --only ir`` on the ECO's database of the build at 86478a6 (the first
+static IR of the top in the 216 x 566.19 um outline). The first attempt had no slice sign-off report beside
+it, so the sign-off command gave each slice no power (``power/instances.tsv``: 0.0 for ``u_slice0`` to
+``u_slice3``) and read VDD_PC at 0 mV; that reading is void. With the slice's sign-off run of 072669d
+(SIGNOFF PASS, 39.96 mW) under ``build/signoff/lpc_slice``, as in ``make signoff``, the run gave::
+
+    drop/VDD     1.4971 % (at most 1.8), 10.5 mV at u_axi.u_fill_lo.u_macro (206.626, 267.504)
+    drop/VSS     1.721 % (at most 1.8), 12 mV at u_slice2 (101.223, 350.529)
+    drop/VDD_PC  1.589 % (at most 1.8), 11.1 mV at u_slice0 (101.223, 78.657)
+    pending/drop/* nothing fails under the pending row lpc_top:ir:drop/*: remove the row
+
+Every rail of the top is inside the 1.8% in the new outline (the old outline read VDD 2.40% and VDD_PC
+2.12% at c9cd609), so the IR row of ``signoff/pending`` is removed. The flat maps (``make ir-maps``) need
+the sign-off run's layout group as well, and have not run on this build.
