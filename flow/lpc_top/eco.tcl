@@ -27,13 +27,48 @@ if {![info exists ::env(ECO_ROUND)]} {
     }
   }
 
+  # KEPT ROUNDS
+  # A make signoff can end between rounds (a working session ends), and make then starts this stage
+  # again. A round that ended and was checked writes a key: the stage's stamp (the hash of every input of
+  # the stage) and the round's number. When the stage starts again with the same stamp, a round whose key
+  # matches and whose database, SPEF and figures are all there is kept rather than run again; once a round
+  # runs, the keys of every later round are dropped. Without a stamp (the ECO's bad case) no round is
+  # kept.
+  set stamp ""
+  if {[file exists $build/stamps/eco]} {
+    set channel [open $build/stamps/eco]
+    set stamp [string trim [read $channel]]
+    close $channel
+  }
+  proc round_files {build round} {
+    list $build/6_eco_round$round.odb $build/6_eco_round$round.spef $build/reports/6_eco_round$round.figures \
+      $build/logs/6_eco_round$round.log
+  }
+  proc kept {build stamp round} {
+    set key_file $build/6_eco_round$round.key
+    if {$stamp eq "" || ![file exists $key_file]} { return 0 }
+    foreach file [round_files $build $round] { if {![file exists $file]} { return 0 } }
+    set channel [open $key_file]
+    set key [string trim [read $channel]]
+    close $channel
+    expr {$key eq "$stamp round $round"}
+  }
+
   set best [list $build/6_fill.odb $build/5_route.spef {}]
   for {set round 1} {1} {incr round} {
     set log $build/logs/6_eco_round$round.log
-    set ::env(ECO_ROUND) $round
     set start [clock seconds]
-    set failed [catch {exec openroad -no_init -threads $::env(TOP_THREADS) -exit [info script] |& tee $log >@ stdout}]
-    unset ::env(ECO_ROUND)
+    if {[kept $build $stamp $round]} {
+      puts "ECO round $round: kept from an earlier start of this stage with the same inputs ($build/6_eco_round$round.key)"
+      set failed 0
+    } else {
+      foreach key [glob -nocomplain $build/6_eco_round*.key] {
+        if {[regexp {6_eco_round(\d+)\.key$} $key -> number] && $number >= $round} { file delete $key }
+      }
+      set ::env(ECO_ROUND) $round
+      set failed [catch {exec openroad -no_init -threads $::env(TOP_THREADS) -exit [info script] |& tee $log >@ stdout}]
+      unset ::env(ECO_ROUND)
+    }
 
     # Every net that a repair touches must be judged on its global route.
     set channel [open $log]
@@ -45,6 +80,11 @@ if {![info exists ::env(ECO_ROUND)]} {
     set channel [open $build/reports/6_eco_round$round.figures]
     set result [read $channel]
     close $channel
+    if {$stamp ne "" && [dict exists $result after]} {
+      set channel [open $build/6_eco_round$round.key w]
+      puts $channel "$stamp round $round"
+      close $channel
+    }
     set before [dict get $result before]
     if {$round == 1} { lset best 2 $before }
     if {[clean $before]} {
