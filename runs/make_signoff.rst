@@ -106,3 +106,69 @@ What the runs showed
   kept, and a DRT-1231 restart costs its first passes again.
 - A whole ``make signoff`` takes about seven hours: slice layout 3 h, top layout 1.5 h, ECO 1.5 h, and the
   sign-off runs and own scripts about 1 h (the slice's run beside the top's layout).
+
+Third clone: the new outline (dbd0fa3 to 9776bec)
+-------------------------------------------------
+
+The first ``make signoff`` in the outline of the RTL freeze (slice 178.470 x 124.200 um, top 216 x
+566.19 um), in a clean clone with an empty build folder, started at dbd0fa3 (both layouts at 12 threads,
+the top's route and ECO to pass 20). While the slice's stages ran, three commits were pulled into the
+clone, each before any stage that reads its files had started: 6e8c5c1 (M2 closed for 0.1 um beside
+the slices' west and east edges, read by the top's global route), 84ef507 (the top's IR row taken out of
+``signoff/pending``, read by the sign-off runs) and 9776bec (the ECO keeps a finished round when the stage
+is started again with the same inputs). Every stage of both levels therefore ran on the files of 9776bec;
+later commits change only records and ``signoff/pending``.
+
+``build/signoff/summary.txt`` at the end of the first working session::
+
+    top-synth        PASS     38 s
+    slice-layout     PASS   6684 s
+    slice-signoff    PASS   1325 s  SIGNOFF PASS
+
+The slice (12 threads): synthesis 67 s, floorplan 10 s, grid 11 s, scan 12 s, placement 186 s, detailed
+placement 43 s, stitching 35 s, tree 459 s, global route 312 s, detailed route 5,186 s, fill 77 s, ECO 90 s
+(nothing to mend), final 82 s, GDS 8 s, views 37, 34 and 34 s (one session a corner). Its sign-off run
+ended SIGNOFF PASS, 27 checks passed, and ``--record`` left ``runs/signoff.csv`` unchanged: every figure
+equals the development build of 072669d at 6 threads (setup +20.0 / +203.2 / +267.2 ps at SS / TT / FF,
+hold +5.1 / +4.0 / +4.4 ps, VDD 0.176%, VSS 0.193%, DRC 0, LVS clean, routing 0, 39.96 mW).
+
+The top's stages to fill: floorplan 14 s, grid 21 s, scan 11 s, placement 168 s, detailed placement
+54 s, stitching 23 s, tree 102 s, global route 1,145 s, detailed route 3,842 s, fill 58 s. The flow's own
+figures (``STAGE`` lines; setup at SS, hold at FF, slew and capacitance at SS)::
+
+    STAGE 4_cts   setup WNS -20.3 ps,  hold WNS 8.0 ps,   0 slew
+    STAGE 5_grt   setup WNS -13.1 ps,  hold WNS 8.6 ps,   150 slew (global-route estimate)
+    STAGE 5_route setup WNS -145.4 ps, hold WNS -17.5 ps, 272 slew (extracted)
+    LINK 1152 runs, 1 leave the slice column, 0 over a slice not on M7 alone; worst slew 196.5 ps
+
+The route went from 46,847 violations after its first pass (pass 0) to 6 after its last (13 after pass 11,
+6 from pass 17). All six are M4 spacing (one also end-of-line) on the slices' edges, five east and one west: with
+M2 closed beside the edges, the router took the next M3 track (x = 190.521 um on the east edges) and its
+VIA34s' M4 enclosure stood 43 nm from the slice's M4 (nets ``fill_data[108]``, ``net4685``,
+``b_valid[3]``, ``_09140_``, read from the route's database). The M2 spacing markers of the build at
+86478a6 are gone.
+
+The ECO's first round (4,681 s: repair, global route, detailed route of every net to pass 20,
+extraction)::
+
+    STAGE 6_eco_before setup WNS -145.4 ps, hold WNS -17.5 ps, 272 slew
+    ECO round 1: 57 nets over the slew or capacitance limit after repair keep their new guides
+    ECO round 1: 537 cells changed, 1062 nets with changed pins, 39149 nets to route again
+    STAGE 6_eco_round1 setup WNS -26.1 ps TNS -476.0 ps, hold WNS 7.4 ps, 17 slew
+
+Its route ended at 16 violations (58,709 after the first pass, 45 after pass 11, 16 after the last), all
+M4 spacing or end-of-line on the slices' edges, of the same kind as the route stage's. The round wrote its
+key, so a restart of the stage keeps it. The second round
+started from that database when this record was written; the top's views, GDS and sign-off run, the own
+scripts, the IR maps and flat timing had not run.
+
+What this run adds:
+
+- The slice is signed off in ``make signoff`` from a clean checkout (SIGNOFF PASS), at 12 threads with the
+  same figures as at 6.
+- Closing M2 beside the slices moved the router's via problem up one layer rather than removing it. The
+  fix, closing M3 in the same strips, is kept out of the flow until this run has ended, so that the clone
+  and the repository share one flow; it has not been routed.
+- Twelve threads did not shorten the slice's detailed route (5,186 s, against about 4,600 s at 12
+  threads in the first clone and a total of about two hours at 6), but the top's detailed route took
+  3,842 s against 6,174 s at 9 threads.

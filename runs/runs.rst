@@ -309,6 +309,36 @@ before routing. Area is the placed instance area, macros included.
      - 15 router violations; 20 slew violations
      - not read
      - `lpc_top_eco_convergence <lpc_top_eco_convergence.rst>`__
+   * - lpc_slice in make signoff (third clone, new outline, 12 threads); sign-off with --record
+     - 9776bec (stages from dbd0fa3; no slice file changed)
+     - GDS and views, sign-off
+     - +20.0 (sign-off, SS)
+     - 0
+     - +4.0 ps (sign-off, TT)
+     - 0
+     - 0 (sign-off deck), 0 router violations; SIGNOFF PASS
+     - 12,741 with the SRAMs (sign-off)
+     - `make_signoff <make_signoff.rst>`__
+   * - lpc_top in make signoff (third clone), M2 closed beside the slices, route to pass 20
+     - 9776bec
+     - fill (before ECO)
+     - -145.4 (extracted); -13.1 (global route)
+     - -6,107.3 (extracted)
+     - -17.5 ps (extracted)
+     - 0
+     - 6 router violations (M4 spacing at the slices' edges); 272 slew violations
+     - not read
+     - `make_signoff <make_signoff.rst>`__
+   * - the same run, first ECO round; the second running when recorded
+     - 9776bec
+     - ECO, round 1
+     - -26.1 (extracted)
+     - -476.0 (extracted)
+     - +7.4 ps (extracted)
+     - 0
+     - 16 router violations (M4 spacing at the slices' edges); 17 slew violations
+     - not read
+     - `make_signoff <make_signoff.rst>`__
 
 Bench
 -----

@@ -34,7 +34,12 @@ own scripts ran at c5fd8d5. The slice's figures marked "slice run" come from a d
 in its new outline, built at 6 threads from its floorplan with the slice flow of 423ca4f, and its sign-off run
 at 423ca4f, which ended SIGNOFF PASS (`runs/lpc_slice_ir_vss.rst`). The slice was built again from an empty
 build folder on a new machine at 072669d (`make slice-layout` and `make slice-signoff`, 6 threads), and its
-sign-off run ended SIGNOFF PASS with the same figures: `runs/signoff.csv` came out unchanged.
+sign-off run ended SIGNOFF PASS with the same figures: `runs/signoff.csv` came out unchanged. The first
+`make signoff` in the new outline (clean clone, 12 threads, every stage on the files of 9776bec,
+`runs/make_signoff.rst`, third clone) built the slice to GDS and views and its sign-off run ended SIGNOFF
+PASS with every figure equal again; its top had reached the ECO's second round when these figures were
+written (route 6 violations, setup -145.4 ps before the ECO and -26.1 ps after its first round on the flow's
+extraction, 17 slew violations), and no sign-off run had read the top.
 The top's figures marked "top run" come from a later development build of the top at c9cd609, from its
 floorplan to its sign-off run, on the slice of c5fd8d5 (`runs/lpc_top_ties_clocks.rst`); the own scripts,
 IR maps and flat timing were run again on that build. Figures marked "new outline" come from a development
@@ -51,23 +56,23 @@ the slice's views of 072669d (`runs/lpc_top_eco_convergence.rst`); they are the 
 | mutants, top level | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; survivors 15 and 102 proved equivalent to the RTL by k-induction (102 under two stated assumptions) | top function set at 745de76; proofs by `make mutant-proofs`, `runs/lpc_top_mutants.rst` |
 | mutants, slice level | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (18 of 20 by the design's own bench, which is what a release counts); survivors 10 and 93 proved equivalent to the RTL at the slice's outputs, one cycle at a time from reset; 90 caught by the slice bench's `wb_pending` check | slice mutant check at 678f733 with the slice bench (earlier at 745de76 and a7adf81); proofs by `make mutant-proofs`, `runs/lpc_slice_mutants.rst` |
 | coverage, lines and branches | 90% | 100% and 100% (one exclusion) at both levels | `make function`, slice sign-off run |
-| slice setup slack, func, SS / TT / FF | at least 0 | +20.0 / +203.2 / +267.2 ps | slice run |
-| slice hold slack, func and shift, SS / TT / FF | at least 0 | +5.1 / +4.0 / +4.4 ps | slice run |
-| slice clock latency, skew, port skew, clock slew | as the limits | 371.6 ps (SS), 87.5 ps, 43.9 ps, 25.9 ps | slice run |
-| slice slew, capacitance at SS | Liberty and SDC limits | pass | slice run |
-| slice DRC, LVS, routing | clean | DRC 0 (deck on 47 of 234 windows), LVS pass, routing check 0 violations; the flow's route 0 violations, and its ECO found nothing to mend | slice run |
-| slice static IR, VDD and VSS | at most 0.6% | VDD 0.176%, VSS 0.193% | slice run |
-| slice power at TT, workload | | 40.0 mW (28.7 mW SRAMs, estimate) | slice run |
-| slice final netlist against the RTL (`rtl`, `equiv`) | pass | pass | slice run |
-| top detailed route | 0 violations | new outline: 1 after the route stage (M2 spacing at a slice's east edge) and 15 after the ECO's first round (M2 spacing at the slices' east edge, shorts and spacing on M5 to M7 over `u_axi.u_wb_hi`); old outline: route stage 93, ECO 91 | new outline: development build at 86478a6 (`runs/lpc_top_eco_convergence.rst`); old: top run |
+| slice setup slack, func, SS / TT / FF | at least 0 | +20.0 / +203.2 / +267.2 ps | make signoff at 9776bec and slice run |
+| slice hold slack, func and shift, SS / TT / FF | at least 0 | +5.1 / +4.0 / +4.4 ps | make signoff at 9776bec and slice run |
+| slice clock latency, skew, port skew, clock slew | as the limits | 371.6 ps (SS), 87.5 ps, 43.9 ps, 25.9 ps | make signoff at 9776bec and slice run |
+| slice slew, capacitance at SS | Liberty and SDC limits | pass | make signoff at 9776bec and slice run |
+| slice DRC, LVS, routing | clean | DRC 0 (deck on 47 of 234 windows), LVS pass, routing check 0 violations; the flow's route 0 violations, and its ECO found nothing to mend | make signoff at 9776bec and slice run |
+| slice static IR, VDD and VSS | at most 0.6% | VDD 0.176%, VSS 0.193% | make signoff at 9776bec and slice run |
+| slice power at TT, workload | | 40.0 mW (28.7 mW SRAMs, estimate) | make signoff at 9776bec and slice run |
+| slice final netlist against the RTL (`rtl`, `equiv`) | pass | pass | make signoff at 9776bec and slice run |
+| top detailed route | 0 violations | make signoff at 9776bec: 6 after the route stage and 16 after the ECO's first round, all M4 spacing at the slices' edges (VIA34s on the first free M3 track); development build at 86478a6: 1 and 15 (M2 spacing at the slices' east edge; M5 to M7 over `u_axi.u_wb_hi`); old outline: route stage 93, ECO 91 | make signoff at 9776bec (`runs/make_signoff.rst`); development build at 86478a6 (`runs/lpc_top_eco_convergence.rst`); old: top run |
 | top setup slack, func, SS / TT / FF | at least 0 | new outline, sign-off's timing run on the ECO's first round: +12.6 / +120.0 / +177.2 ps (the flow's extraction read -3.6 ps at the port `axi_wvalid`; -104.3 ps before the ECO, +28.5 ps at global route). Old outline: -222.7 / +117.4 / +241.0 ps | new outline: development build at 86478a6, `signoff run --only timing`; old: top run |
 | top setup slack, shift, SS / TT / FF | at least 0 | +1,050.8 / +1,079.5 / +1,095.7 ps | top run |
 | top hold slack, func and shift, SS / TT / FF | at least 0 | new outline: +30.1 / +17.5 / +7.8 ps (-19.6 ps at FF on the flow's extraction before the ECO). Old outline: +30.4 / +16.2 / +2.6 ps | new outline: development build at 86478a6, `signoff run --only timing`; old: top run |
 | top clocks: latency (clk, SS), skew, port skew, clock slew (TT) | as the limits | port skew 45.7 ps (SS), clock slew 29.5 ps (TT); every clock item passes | top run |
-| top slew and capacitance | Liberty and SDC limits | new outline: 20 pins over 320 ps at SS (18 at TT and FF), worst 613.2 ps at `place3945/A`, after the ECO's first round (317 before it); capacitance passes. Old outline: 230 pins at SS, worst 824.6 ps | new outline: development build at 86478a6, `signoff run --only timing`; old: top run |
-| top LVS | clean | 5 shorts: four on M7 at the slices' east edge, one to VDD on M3 at (189.6, 184.1 um) | top run |
-| top DRC (deck on 273 of 1,364 windows) | clean | 8: M7.S.1 at the slices' east edge | top run |
-| top static IR, VDD / VSS / VDD_PC | at most 1.8% | 2.40% / pass / 2.12% (nine feed points a bump); with the slices' own drop added, VSS 2.20%, VDD_PC 2.85% | top run and `ir-maps` |
+| top slew and capacitance | Liberty and SDC limits | make signoff at 9776bec: 17 pins after the ECO's first round on the flow's extraction (272 before it). New outline, development build: 20 pins over 320 ps at SS (18 at TT and FF), worst 613.2 ps at `place3945/A`, after the ECO's first round (317 before it); capacitance passes. Old outline: 230 pins at SS, worst 824.6 ps | new outline: development build at 86478a6, `signoff run --only timing`; old: top run |
+| top LVS | clean | 5 shorts: four on M7 at the slices' east edge, one to VDD on M3 at (189.6, 184.1 um) | top run (old outline; not yet run in the new one) |
+| top DRC (deck on 273 of 1,364 windows) | clean | 8: M7.S.1 at the slices' east edge | top run (old outline; not yet run in the new one) |
+| top static IR, VDD / VSS / VDD_PC | at most 1.8% | new outline: 1.497% / 1.721% / 1.589% (pass). Old outline: 2.40% / pass / 2.12% (nine feed points a bump); with the slices' own drop added, VSS 2.20%, VDD_PC 2.85% | new outline: development build at 86478a6, `signoff run --only ir` with the slice's run beside it (`runs/lpc_top_eco_convergence.rst`); old: top run and `ir-maps` |
 | flat static IR at 1.25 times the peak power, VDD / VDD_PC / VSS | at most 3% | 2.996% / 3.568% (miss) / 2.752% (estimate: SRAM and regfile currents from the specification) | top run, `ir-maps` as of 3ff22b2 (`runs/ir_flat.rst`) |
 | top power at TT, workload | | 200.05 mW (slices at 39.88 mW each; regfiles estimate) | top run |
 | top function, structure, crossings, equivalence, gate simulation | pass | pass | top run |
@@ -93,9 +98,11 @@ take only their own domain's reset (976c773, `runs/reg_port_reset.rst`).
 `make signoff` has run from a clean checkout to the end (`runs/make_signoff.rst`): both levels to GDS,
 `signoff run` on the slice and then the top with both modes at every corner and every check reporting,
 the own scripts, the IR maps and flat timing, on one build (10e1509), and its top steps again after an ECO
-fix (c5fd8d5; the figures above). Nothing is signed off: the slice's run there ended SIGNOFF OPEN with its VDD
-drop as the one open item; the top's run at c5fd8d5 failed only on a pending row that had gone stale, and
-with the rows brought up to it (981c22c) the repeated run ended SIGNOFF OPEN.
+fix (c5fd8d5), both in the old outline. There the slice's run ended SIGNOFF OPEN with its VDD drop as the
+one open item; the top's run at c5fd8d5 failed only on a pending row that had gone stale, and with the rows
+brought up to it (981c22c) the repeated run ended SIGNOFF OPEN. The first `make signoff` in the new
+outline (9776bec) signed the slice off (SIGNOFF PASS) and had not reached the top's sign-off run when this
+was written. The top is not signed off.
 
 Closed: the specification, interface and review table; the Murphi protocol models (`make model`); the full
 RTL of both levels with synchronous resets everywhere but eight synchronizer flops; 29 scan ports; the
@@ -165,10 +172,21 @@ record says:
   routed on its new guides (`runs/lpc_top_eco_convergence.rst`);
 - a bench of the slice alone (`tb/lpc_slice_tb.sv`, an extra bench of the slice's sign-off) that checks
   `wb_pending` against the write-backs sent and not yet answered, and catches slice mutant 90
-  (`runs/lpc_slice_mutants.rst`).
+  (`runs/lpc_slice_mutants.rst`);
+- both layouts at 12 threads and the top's route and ECO to pass 20 (dbd0fa3); M2 closed for 0.1 um
+  beside each slice's west and east edge (6e8c5c1); the ECO keeps a finished round when its stage starts
+  again with the same inputs, so that a `make signoff` cut between rounds goes on (9776bec); the top's
+  IR row taken out of `signoff/pending` after `signoff run --only ir` passed every rail in the new outline
+  (84ef507). The first `make signoff` in the new outline runs on these (`runs/make_signoff.rst`).
 
 Open (each measured miss of a sign-off run is a row of `signoff/pending`):
-- No `make signoff` has run since c5fd8d5, and none in the new outline. A development build of the top at
+- `make signoff` at 9776bec (third clone, `runs/make_signoff.rst`) had not ended when this was written:
+  the slice is signed off in it (SIGNOFF PASS); the top had routed to 6 violations and its ECO's first
+  round reached setup -26.1 ps, hold +7.4 ps and 17 slew violations on the flow's extraction, with 16 router
+  violations (M4 spacing at the slices' edges, where the router puts VIA34s on the first free M3 track;
+  closing M3 there as well is written but kept out of the flow until this run ends). The top's second ECO
+  round, views, GDS, its sign-off run, the own scripts, the IR maps and flat timing were still to run.
+- Before that run, a development build of the top at
   86478a6 (the top flow of main at 6a4939c, slice views of 072669d) routed to 1 violation, and one
   ECO round took it to setup -3.6 ps (the port `axi_wvalid`), hold +7.8 ps and 20 slew violations on the
   flow's extraction, with 15 router violations left by the ECO's route (7 M2 spacing markers on the
@@ -177,17 +195,17 @@ Open (each measured miss of a sign-off run is a row of `signoff/pending`):
   every corner in both modes (setup +12.6 ps at SS) and fails only on the stale pending row for setup,
   with 20 slew pins open. No second ECO round, no views, GDS or full sign-off run has read it. The route still loses 133 ps of setup against global route, and the global route still counts M7
   over the regfiles and beside the slices' edges at twice its free tracks.
-- `make signoff` takes about 6.5 hours at the pinned thread counts (slice layout about 2 hours, top route
-  about 1.7 hours and each ECO round about 1.5 hours, sign-off runs and own scripts about an hour), so it
-  must start at the beginning of a working session.
+- `make signoff` takes longer than a working session at 12 threads: slice layout 1.9 hours and its sign-off
+  run 22 minutes (beside the top), the top to fill 1.5 hours, each ECO round 1.3 hours (up to three), and
+  the top's sign-off run and own scripts about an hour. It goes on across sessions by the stages' stamps
+  and the ECO's round keys.
 - Top (development build at c9cd609, old outline): setup -222.7 ps at SS after the ECO (-146.1 ps before
   it); 91 router violations, 5 LVS shorts and 8 M7.S.1 markers at the slices' pin edges; VDD 2.40% and
-  VDD_PC 2.12% against 1.8%; 230 slew pins at SS. The fixes above address each cause; none is proven by a
-  full route yet.
+  VDD_PC 2.12% against 1.8%; 230 slew pins at SS. In the new outline the static IR passes on every rail
+  (development build at 86478a6); DRC and LVS have not run there.
 - Flat IR at 1.25 times the peak power on that build: VDD_PC 3.568% against 3% (VDD 2.996%, VSS 2.752%).
-- Slice: signed off in development builds only (6 threads, layout from the flow of f0f6b3f with the ECO
-  of ce6a42a, sign-off at 423ca4f, and the same again from an empty build at 072669d), not yet in a
-  `make signoff`. Its hold slack is 4.0 ps at TT and 4.4 ps at FF, and flat timing has
+- Slice: signed off in development builds (6 threads, sign-off at 423ca4f and again from an empty build at
+  072669d) and in `make signoff` at 9776bec (12 threads), each with the same figures. Its hold slack is 4.0 ps at TT and 4.4 ps at FF, and flat timing has
   not run on it. The earlier build's ECO route (1,155 router markers after a DRT-1231 fallback) is not
   explained; the ECO in rounds did not reach its route in this build, having nothing to mend.
 - The top's balance on the resistance-aware global route puts the slices' port registers 22 to 50 ps after
