@@ -172,3 +172,26 @@ What this run adds:
 - Twelve threads did not shorten the slice's detailed route (5,186 s, against about 4,600 s at 12
   threads in the first clone and a total of about two hours at 6), but the top's detailed route took
   3,842 s against 6,174 s at 9 threads.
+
+Slew after the first ECO round: where the long nets go
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 17 pins over the slew limit after the first round (the flow's report on ``6_eco_round1.odb`` with its
+SPEF at the slow corner; worst ``g_slice_edge[0].u_iso_wb_data.g_bit[21].u_clamp/A`` at 646.1 ps) were
+read against their nets in the round's database. Every one of the 16 nets that the script could name (the clamp's escaped name was not found)
+runs north and south in the column between the slices and the regfiles (x = 179 to 212 um, y = 196 to
+378 um), and its wire is 1.6 to 4.3 times the half-perimeter of its pins: for example ``net2730``
+(``place2731/Y`` at (198.2, 280.9) to ``wire11480/A`` at (193.9, 354.6), 78 um apart) has 331.5 um of
+wire, 192 um of it on M7. Its route leaves the column west on M6 at y = 283.7 um, runs north on M7 over
+``u_slice2`` at x = 148.7 um to the gap above it (y = 414 um), east on M6 and M4 to the die's east strip,
+south on M7 at x = 214.4 um and west on M6 at y = 354.7 um. ``net3829`` does the same (y = 281.5 to
+419.1 um on M7 over the slice).
+
+Two things make that path the shortest free one. Between y = 283 and 355 um the vertical tracks of the
+column (M3, M5, M7, 12 um wide beside the regfiles) are taken by the buses between the slices' east pins
+and ``u_axi`` (2,864 nets with more than 20 um of vertical guide there in the build of 86478a6, 165 of
+them the write-back data clamps' outputs); and a net on M7 over a slice cannot come down beside the slice,
+because M7 is closed along the slices' pin edges (from the slice's straps to 0.6 um outside it, against
+the via stacks into the pin pockets) and the slice blocks M1 to M6, so it can only leave M7 over the
+gaps between the slices. This is the cause of the slew row in ``signoff/pending``; no fix has been tried
+in a route.
