@@ -195,3 +195,17 @@ because M7 is closed along the slices' pin edges (from the slice's straps to 0.6
 the via stacks into the pin pockets) and the slice blocks M1 to M6, so it can only leave M7 over the
 gaps between the slices. This is the cause of the slew row in ``signoff/pending``; no fix has been tried
 in a route.
+
+The column is not full on every layer, though. Counting the vertical signal wires that cross four
+horizontal cuts of the column (x = 190.458 to 202.446 um) in the same database, against its tracks less
+the supply straps (M3 0.036 um pitch, 333 tracks; M5 0.048 um, about 240; M7 0.064 um, about 160 beside
+1.63 um of VDD and VSS M7)::
+
+    y = 240 um   M3 232   M5 193   M7 119
+    y = 300 um   M3 240   M5 197   M7 114
+    y = 320 um   M3 235   M5 191   M7 122
+    y = 340 um   M3 257   M5 201   M7 123
+
+So about three quarters of each layer's tracks are used at these cuts, and the detours come from where
+the nets must change layer (the regfiles' pins, the gaps between the slices and the column's ends), which
+this count does not show. Finding those places is the next step.
