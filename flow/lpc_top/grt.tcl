@@ -5,24 +5,29 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
-# M2 BESIDE THE SLICES
+# M2 AND M3 BESIDE THE SLICES
 # The slices' abstract blocks M2 up to their edges. The detailed router ran M3 on the first track outside
 # a slice's east edge (x = 190.476 um) and dropped VIA23s there, whose M2 enclosure stood 13 nm from the
 # slice's M2 (7 of the ECO's 15 violations and the route's one in the build of 86478a6: nets net5845,
-# net2021, net5938, net3829). No top cell stands within the slices' 0.54 um halo, so M2 is closed for
-# 0.1 um outside each slice's west and east edge, which keeps every VIA23 off those tracks; M3 may still
-# run there.
-set m2 [[ord::get_db_tech] findLayer M2]
+# net2021, net5938, net3829). No top cell stands within the slices' 0.54 um halo, so M2 was closed for
+# 0.1 um outside each slice's west and east edge, which kept every VIA23 off those tracks. The router then
+# ran M3 on the first free track beside the edge (x = 190.521 um) and dropped VIA34s there, whose M4
+# enclosure stood 43 nm from the slice's M4 (all 6 violations of the route and all 16 of the ECO's first
+# round in make signoff at 9776bec). M3 is closed in the same strips, so that no via to M2 or M4 stands
+# on the tracks next to a slice's edge. No special wire and no cell lies in the strips on M1 to M3.
 set obstructions 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lpc_slice"} continue
-  set box [$inst getBBox]
-  set strip [expr {round(0.1 * $dbu)}]
-  odb::dbObstruction_create $block $m2 [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
-  odb::dbObstruction_create $block $m2 [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
-  incr obstructions 2
+foreach layer_name {M2 M3} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lpc_slice"} continue
+    set box [$inst getBBox]
+    set strip [expr {round(0.1 * $dbu)}]
+    odb::dbObstruction_create $block $layer [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+    incr obstructions 2
+  }
 }
-if {$obstructions != 8} { error "expected M2 strips beside four slices, made $obstructions" }
+if {$obstructions != 16} { error "expected M2 and M3 strips beside four slices, made $obstructions" }
 
 # GLOBAL ROUTE
 global_route_layers
