@@ -2,12 +2,13 @@
 List-pointer cache: design review
 =====================================
 
-The architecture plan was reviewed against the requirements before any design
-work, by working concrete cases through it. Thirteen faults were shown. Six
-further cases came from a second review of the plan, not from the derivation
-of the specification. One more was found in the RTL while its crossings were
-listed. Each is fixed in the specification. Sizes and margins quoted in the
-fixes are derived in `Specification <spec.rst>`__.
+Concrete cases were worked through the architecture plan against the
+requirements before any design work, and they showed faults 1 to 13. Cases 14
+to 19 came from a second review of the plan, not from the derivation of the
+specification. Case 20 was found in the RTL while its crossings were listed.
+The tables below are the record of these cases. Each is fixed in the
+specification. Sizes and margins quoted in the fixes are derived in
+`Specification <spec.rst>`__.
 
 A bench run named below is one of the runs of ``tb/lpc_tb.sv``. The bench
 runs were taken at commit 9b916b9 with
@@ -70,8 +71,12 @@ no.  severity  failing case                                                fix  
                unknown slice outputs reach ``coh_rsp_*`` and the AXI       high, and force isolation while it is low.          clamps are on and the slice clocks gated in ISOLATED,
                valids.                                                                                                         POWERING_OFF, OFF, POWERING_ON and LOST, and the clamps
                                                                                                                                open 2 cycles after the slice reset is released. The bench
-                                                                                                                               run rail passes. The rail-off netlist simulation is not
-                                                                                                                               run yet, so the item is open.
+                                                                                                                               run rail passes. The rail-off netlist simulation has since
+                                                                                                                               passed on the final netlists of ``make signoff`` at
+                                                                                                                               10e1509 and c5fd8d5 and of the top build at c9cd609
+                                                                                                                               (``runs/lpc_top_signoff.rst``,
+                                                                                                                               ``runs/lpc_top_ties_clocks.rst``), so the item is closed.
+                                                                                                                               It has not yet run in the 566.19 um outline.
 8    medium    A write-back answered SLVERR frees its slot, a later miss   Keep the failed address, answer misses on it with   Bench run errors: SLVERR on a chosen write-back, then
                reads the old line with status done, and the off sequence   memory error, count errors and latch the first      misses, flush and OFF. In the RTL a newer write-back of
                drops the rail with the update lost.                        address, end the flush with error, which stops OFF  the line reuses the failed slot, and a flush ends with
@@ -85,25 +90,42 @@ no.  severity  failing case                                                fix  
                                                                                                                                20), and both read-data registers have no reset. Both
                                                                                                                                bench runs pass.
 10   medium    Stage 1 to stage 2 of the link is 545 um of M7, which       One repeater per bit on ``VDD`` in the channel      Top sign-off electrical check and the flat timing script
-               gives 501 to 802 ps of slew against 320 ps at the slow      between ``u_slice1`` and ``u_slice2``.              on the link nets. The top flow places the 288 repeaters
-               corner.                                                                                                         (``BUFx4_ASAP7_75t_L``) in that channel, and the floorplan
-                                                                                                                               check in CI holds them there. At the built lengths the
-                                                                                                                               estimate is 212 to 337 ps, so the limit is not met at the
-                                                                                                                               high wire capacitance. The electrical check and the flat
-                                                                                                                               timing are open.
+               gives 501 to 802 ps of slew against 320 ps at the slow      between ``u_slice1`` and ``u_slice2``, and since    on the link nets. The top flow places the 576 repeaters
+               corner.                                                     commit f69f597 a second one between ``u_slice2``    (``BUFx8_ASAP7_75t_L``) in those two channels, and the
+                                                                           and ``u_slice3``.                                   floorplan check in CI holds them there. The estimate of
+                                                                                                                               212 to 337 ps was made for the 612 um link of the 616.14
+                                                                                                                               um die with one repeater. In the build at 86478a6 the
+                                                                                                                               worst link slew is 174.9 ps at the end of global route
+                                                                                                                               (``runs/lpc_top_eco_convergence.rst``). Sign-off's
+                                                                                                                               electrical check on that build's ECO database is still
+                                                                                                                               open (20 pins over the slew limit), and flat timing has
+                                                                                                                               not run in this outline, so the item is open.
 11   medium    7,022 um2 of macros and about 4,000 um2 of cells need       Size the core from the first synthesis; 172.0 x     Floorplan check in CI, reporting the starting utilization.
-               about 20,800 um2 of core at 53%, more than 170 x 115 um.    122.04 um at the plan's estimate.                   At 8 entries the flow derived a core of about 176 x 126 um
-                                                                                                                               at 53.0%, 57% after placement, and the top floorplan run
-                                                                                                                               at commit f04f11d used slice views of 175.39 x 126.36 um.
-                                                                                                                               Open until the check passes on the slice at 4 entries.
+               about 20,800 um2 of core at 53%, more than 170 x 115 um.    122.04 um at the plan's estimate.                   At 8 entries the first slice floorplan (commit a58e43f,
+                                                                                                                               ``runs/lpc_slice_placement.rst``) derived a core of about
+                                                                                                                               176 x 126 um at 53.0%, 57% after placement, and the top
+                                                                                                                               floorplan run at commit f04f11d used slice views of 175.39
+                                                                                                                               x 126.36 um. The slice is built at 4 entries in the
+                                                                                                                               outline of the RTL freeze, fixed at 53% and re-shaped at
+                                                                                                                               the same area to 178.470 x 124.200 um (commit 0f44b44).
+                                                                                                                               Sign-off's outline goals pass on it
+                                                                                                                               (``runs/lpc_outline.rst`` at 1b85964,
+                                                                                                                               ``runs/lpc_slice_ir_vss.rst`` at 423ca4f), so the item is
+                                                                                                                               closed.
 12   low       For a die 540 um high no grid origin puts a ``VDD`` bump    Choose outline and origin together. The top         The floorplan check in CI covers the ``VDD`` bumps per
-               row in both a 12 um south strip and a 20 um north strip.    floorplan has origin (8, 8), 37.26 and 37.80 um     strip and the room for a pad row in the south and north
-                                                                           strips and a 216 x 616.14 um die.                   strips. Static IR with the bumps as sources is not run
-                                                                                                                               yet, so the item is open.
+               row in both a 12 um south strip and a 20 um north strip.    floorplan has origin (8, 8), 17.28 and 16.326 um    strip and the room for a pad row in the south and north
+                                                                           strips and a 216 x 566.19 um die (commit 0f44b44;   strips. Sign-off's static IR with the bumps as sources
+                                                                           37.26 and 37.80 um strips and a 216 x 616.14 um     passes every rail in the 566.19 um outline (VDD 1.497%,
+                                                                           die before it).                                     VSS 1.721%, VDD_PC 1.589% against 1.8%, ECO database of
+                                                                                                                               the build at 86478a6,
+                                                                                                                               ``runs/lpc_top_eco_convergence.rst``), so the item is
+                                                                                                                               closed.
 13   low       Regfiles 8.36 um wide in a 25 to 28 um east strip leave 17  At most 12 um of logic between the slices and the   The floorplan check in CI covers the gap between the
                to 20 um between them and the slices.                       regfiles.                                           slices and the regfiles and the channel widths, which are
-                                                                                                                               11.99 um and 11.88 um in the top floorplan. The item is
-                                                                                                                               open.
+                                                                                                                               11.988 um and 11.928 um in the floorplan of commit 0f44b44
+                                                                                                                               (11.99 um and 11.88 um at f04f11d). The check passes all
+                                                                                                                               27 items on the placed top in that outline
+                                                                                                                               (``runs/lpc_outline.rst``), so the item is closed.
 ===  ========  ==========================================================  ==================================================  ==========================================================
 
 Further cases
@@ -119,7 +141,11 @@ no.  severity  failing case                                                fix  
                response credits.
 15   high      During scan shift the sequencer's flops carry test data,    ``rail_off_req`` is its flop gated by               Scan shift simulation through every chain; bench run rail
                so ``rail_off_req`` toggles and the board may switch        ``~test_mode``.                                     with ``test_mode`` high. The bench run rail passes. The
-               ``VDD_PC`` off in test.                                                                                         scan shift simulation is open.
+               ``VDD_PC`` off in test.                                                                                         scan shift simulation, which fails if ``rail_off_req``
+                                                                                                                               rises, has since passed on the final netlists of
+                                                                                                                               ``make signoff`` at 10e1509 and c5fd8d5 and of the top
+                                                                                                                               build at c9cd609 (``runs/lpc_top_signoff.rst``,
+                                                                                                                               ``runs/lpc_top_ties_clocks.rst``), so the item is closed.
 16   high      A failed write-back kept its slot for good. Once every      Every flush retries every failed slot, a good       Bench run errors: flush retry ending with error, good
                slot had failed, a miss that needed one waited forever,     retry frees it, a newer write-back of the line      retry, slot reuse, all slots failed. In the RTL every
                and no flush could succeed.                                 reuses it, and a miss that finds every slot failed  flush retries each failed slot once, when it starts. A
@@ -139,10 +165,10 @@ no.  severity  failing case                                                fix  
                be repaired.
 20   high      The acknowledge synchronizer of the register port was       Each side's synchronizer is reset only from its     Bench run reset_edges: each reset just before and just
                cleared by ``rst_n``, which is asynchronous to              own domain. The request synchronizer has no reset,  after every edge of a transfer, and a read raised during
-               ``reg_clk``, and its output fed ``req_out``, ``reg_ack``,   and ``rst_n`` clears the ``clk`` side's             ``rst_n``. In a copy of the old RTL with the clear
+               ``reg_clk``, and its output fed ``req_out``, ``reg_ack``,   and ``rst_n`` clears the ``clk`` side's             ``rst_n``. In a copy of the RTL of 89f7214 with the clear
                the transfer fields and the ``reg_rdata`` enable. An        acknowledge only once the request has fallen, so a  reaching ``reg_ack`` 0.3 ns late, the run fails with stale
-               assertion next to the ``reg_clk`` edge that completes a     performed transfer completes once and no transfer   read data and a second acknowledge. The RTL passes with
-               transfer could leave them disagreeing, with an acknowledge  is performed during the reset.                      and without that delay.
-               carrying stale read data or a second acknowledge after the
+               assertion next to the ``reg_clk`` edge that completes a     performed transfer completes once and no transfer   read data and a second acknowledge. The RTL of 976c773
+               transfer could leave them disagreeing, with an acknowledge  is performed during the reset.                      passes with and without that delay
+               carrying stale read data or a second acknowledge after the                                                      (``runs/reg_port_reset.rst``).
                reset.
 ===  ========  ==========================================================  ==================================================  ==========================================================

@@ -203,9 +203,10 @@ array in cycle 1 (no data bypass is needed).
 Results
 -------
 
-All sizes pass. Figures are from one run of ``make -C model check faults`` with Rumur
-v2025.02.02 (Debian package 2025.02.02-1) and GCC 12.4.0, 4 threads, on a shared 15-core
-machine. The whole run took 15 min 51 s. Run time includes the deadlock (liveness) pass,
+All sizes pass. Figures are from one run of ``make -C model check faults`` on the models
+as committed in a58e43f, which no later commit has changed, with Rumur v2025.02.02 (Debian
+package 2025.02.02-1) and GCC 12.4.0, 4 threads, on a 15-core machine with other jobs
+running. The whole run took 15 min 51 s. Run time includes the deadlock (liveness) pass,
 which takes most of it.
 
 .. list-table::

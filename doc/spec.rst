@@ -155,7 +155,8 @@ Sizes
 -----
 
 ``PENDING_ENTRIES`` may be 4 to 10. The first ORFS synthesis of ``lpc_slice``
-(ASAP7, LVT and RVT cells) gave:
+(ASAP7, LVT and RVT cells), recorded with the slice RTL at commit a58e43f in
+``runs/lpc_slice_synthesis.rst``, gave:
 
 ===================  ========  ===================  ======
 ``PENDING_ENTRIES``  cells     without ABC buffers  flops
@@ -172,9 +173,12 @@ cells. A slice still has 1.5 times the estimate, because the line-state bits (2,
 flops, each with a synchronous reset, an enable multiplexer and an input to a
 256-way read multiplexer.
 
-The top has about 5,564 flops and 23,500 ASAP7 cells by a rough mapping of
-its RTL, against the plan's estimate of 12,000 cells. Most of it is storage
-that the package sizes fix:
+A rough mapping of the top's RTL, written into this document at commit
+4266b0c before the top had a synthesis flow, gave about 5,564 flops and
+23,500 ASAP7 cells, against the plan's estimate of 12,000 cells. The mapping
+itself has no run record. The synthesized top at the RTL freeze (commit
+347e525) has 5,670 flops and 26,843 cells (``runs/rtl_freeze.rst``). Most of
+it is storage that the package sizes fix:
 
 =================================================================  =============
 top unit                                                           flops
@@ -569,7 +573,8 @@ clamps are 88 ``lpc_iso_and`` instances in the RTL, one on every slice
 output port (337 bits per slice, 1,348 ``AND2x2_ASAP7_75t_R`` cells in all,
 instantiated in the RTL so that synthesis cannot merge them into the logic
 behind), placed on ``VDD`` beside the slice pins. One enable register would
-drive all 1,348 cells through a buffer tree of about 700 ps, so the sequencer
+drive all 1,348 cells through a buffer tree of about 700 ps (top placement
+at commit 1d7defc, ``runs/lpc_top_placement.rst``), so the sequencer
 keeps twelve copies with the same input and reset, one for each slice's west
 outputs, east outputs and status outputs. Each copy gives
 ``iso_n = open | test_mode``, so test mode holds the clamps off. ``iso_en``
@@ -615,7 +620,8 @@ gate (``ICGx1_ASAP7_75t_R`` in ``lpc_clock_gate``) sits in the west strip
 beside its slice's clock pin, which is on the slice's west edge, so the gated
 trees stay short. Its enable comes from the sequencer, and its test enable is
 ``test_mode``. Inside a slice, synthesis inserts further ICGx1 gates (Yosys
-``clockgate``). At 8 entries 64 gates take 2,874 of the 6,337 flops. Flops
+``clockgate``). In the first synthesis (commit a58e43f, 8 entries) 64 gates
+took 2,874 of the 6,337 flops. Flops
 whose synchronous reset has priority over the enable (line state,
 pseudo-LRU, counters) are not gated, and the gates' test enable is joined to
 ``scan_en`` at the scan stage. Cells are LVT and RVT only.
@@ -637,9 +643,9 @@ Scan chains
 The design is full scan with SDFH flops, one clock domain per chain, and the
 slices have their own chains. Chains are stitched in the flow, and in the RTL
 every ``scan_out`` is tied to 0. A chain holds at most about 1,500 flops.
-The slice counts below are from the first ORFS synthesis of ``lpc_slice``,
-the top's ``clk`` count from a rough mapping of its RTL, and the ``reg_clk``
-count from the RTL.
+The slice counts below are from the first ORFS synthesis of ``lpc_slice``
+(commit a58e43f), the top's ``clk`` count from the rough mapping of its RTL
+(`Sizes`_), and the ``reg_clk`` count from the RTL.
 
 All chains shift together, so the longest chain sets the test time. With S
 flops in a domain split over P chains, the scan test application time
@@ -670,17 +676,29 @@ scan time at about 28 ms. The package therefore sets ``TOP_CLK_CHAINS`` = 4,
 and ``scan_in`` and ``scan_out`` are ``SCAN_CHAINS`` = 29 bits wide. The
 ``reg_clk`` side takes one chain.
 
+The built chains differ a little from these estimates. In the development
+builds recorded at commit d9a521f (``runs/lpc_slice_scan_chains.rst``,
+``runs/lpc_top_scan_chains.rst``) each slice has 5,467 scan flops in chains of
+911 and 912, the four top ``clk`` chains hold 1,402 or 1,403 flops, and the
+``reg_clk`` chain holds 49 flops against the 53 counted from the RTL. The
+synchronizer flops stay off every chain. The scan shift simulation in
+``make signoff`` at 10e1509 shifted the same 29 chains, 49 to 1,403 flops
+long (``runs/lpc_top_signoff.rst``).
+
 Floorplan
 ---------
 
 The slices stand in one column, ``u_slice0`` at the south to ``u_slice3`` at
-the north, all R0, with 11.88 um channels between them. Requests enter from the
+the north, all R0, with channels of at most 12 um between them (11.928 um in
+the present floorplan, `Die outline and bump grid`_). Requests enter from the
 west and memory traffic leaves to the east, so each slice's west edge faces
 the router and arbiter strip and its east edge faces the AXI strip. No bus
 runs through a channel. The link bus runs south to north on M7 over the
 slices (which route only up to M6), with stage 1 in the south strip and stage
-2 in the north strip, both on ``VDD``. Each link bit is repeated once on
-``VDD`` in the channel between ``u_slice1`` and ``u_slice2``.
+2 in the north strip, both on ``VDD``. Each link bit is repeated on ``VDD``
+in the channel between ``u_slice1`` and ``u_slice2`` and again in the channel
+between ``u_slice2`` and ``u_slice3`` (the second repeater since commit
+f69f597, `Link repeater`_).
 
 Inside a slice the eight SRAMs stand in one row along the north edge, flush
 with the core: data 0 and 1 back to back, the four tag SRAMs two high in the
@@ -712,8 +730,9 @@ Slice outline
 Starting utilization counts standard cells and macros over the core, so
 core = (A + M) / 0.53, where A is the standard-cell area after ABC's buffers
 are removed and M the macro area. The height is sqrt(core / 1.4) rounded up to
-whole rows, and the width is core / height rounded up to whole sites. The
-flow's floorplan stage applies these steps to the netlist on every run.
+whole rows, and the width is core / height rounded up to whole sites. Up to
+commit 16b8a45 the flow's floorplan stage applied these steps to the netlist
+on every run. Since then the outline is fixed (below).
 
 ====================================  =============  ====================================================
 input                                 value          source
@@ -727,18 +746,28 @@ aspect (width over height)            1.40           flow setting
 row height, site width                0.27, 0.054    cell library
 ====================================  =============  ====================================================
 
-The floorplan has so far run at 8 entries:
+When these steps were written (commit 4266b0c), the floorplan had run only at
+8 entries:
 
 * Core: (4,781.8 + 7,022.4) / 0.53 = 22,272 um2.
 * Height: sqrt(22,272 / 1.4) = 126.13 um, rounded up to 468 rows, 126.36 um.
 * Width: 22,272 / 126.36 = 176.26 um, rounded up to 3,265 sites, 176.31 um.
 
-The outline is 176.31 x 126.36 um at 53.0% starting utilization, and after
-placement the design area is 57% of the core. At 4 entries the same steps on
-the synthesized area with the ABC buffers still in give 21,591 um2, 124.20 um
-(460 rows) by 173.88 um (3,220 sites). That is an estimate, since the buffers
-are removed before the floorplan, and the outline is derived again from the
-4-entry netlist.
+The outline was 176.31 x 126.36 um at 53.0% starting utilization, and after
+placement the design area was 57% of the core (``runs/lpc_slice_placement.rst``).
+At 4 entries the same steps on the synthesized area with the ABC buffers still
+in give 21,591 um2, 124.20 um (460 rows) by 173.88 um (3,220 sites). That was
+an estimate, since the buffers are removed before the floorplan, and the
+outline was derived again from the 4-entry netlist.
+
+The floorplan stage at the RTL freeze (commit 347e525) derived 175.392 x
+126.360 um from the 4-entry netlist (``runs/rtl_freeze.rst``), and commit
+16b8a45 fixed that outline in the flow. Commit 0f44b44 re-shaped it at the
+same area to 178.470 x 124.200 um (core 176.310 x 122.040 um), the height
+that lets the top stack four slices within twelve bump rows
+(``flow/lpc_slice/settings.tcl``, ``runs/lpc_outline.rst``). The slice is built
+at 4 entries in that outline, and the floorplan stage stops on a netlist that
+would fill more than 60% of the fixed core.
 
 Die outline and bump grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -746,12 +775,27 @@ Die outline and bump grid
 Bumps sit on a 50 um checkerboard from the origin (8, 8) um, with ``VDD_PC``
 and ``VSS`` over the slices and ``VDD`` and ``VSS`` elsewhere. Every strip
 must hold ``VDD`` bumps, and the pads (16 um) of a bump row in the south or
-north strip must lie within that strip. The channels are the most whole rows
-within 12 um (44 rows, 11.88 um), and the west strip and the gap between the
-slices and the regfiles the most whole sites (222 sites, 11.99 um). The top
-flow's floorplan stage derives the outline from the slice views on every run.
-The figures below are those of its run at commit f04f11d, whose slice views
-are 175.39 x 126.36 um, and the outline is reported as a goal at RTL freeze.
+north strip must lie within that strip. The top flow's floorplan stage
+derives the outline from the slice views on every run.
+
+The present die is 216.000 x 566.190 um (122,297 um2) with five bump columns
+and twelve bump rows, from the floorplan of commit 0f44b44 on the 178.470 x
+124.200 um slice (``runs/lpc_outline.rst``). The slice stack starts at
+17.28 um, the first multiple of 8.64 um (rows, M4 and M6 tracks) clear of the
+south pad, and the slices follow at a pitch of 136.128 um, the largest
+multiple of 0.192 um (M4 and M6 tracks) that keeps a channel within 12 um, so
+the channels are 11.928 um. The west strip and the gap between the slices and
+the regfiles are the most whole sites within 12 um (222 sites, 11.988 um). The
+north strip is 16.326 um. The sign-off limits hold the freeze's area as a goal
+(``die_area_um2`` at most 22,170 um2 for the slice and 122,300 um2 for the
+top), and the configurations hold this outline's width and height. The
+integration notes give the outline, bump and pin tables (section Floorplan).
+
+The first top floorplan, run at commit f04f11d on slice views of 175.39 x
+126.36 um, is kept below, because it led to the re-shape. It took the
+channels as the most whole rows within 12 um (44 rows, 11.88 um) and the west
+strip and the gap to the regfiles as 222 sites (11.99 um), and its outline was
+a goal at RTL freeze.
 
 * Width: the slices span x = 11.99 to 187.38 um. The fifth bump column
   (x = 208) is the first one east of them, and the die ends 8 um beyond it,
@@ -783,9 +827,9 @@ south strip    y 0 to 37.26, row y = 8              3 ``VDD``, 2 ``VSS``
 north strip    y 578.34 to 616.14, row y = 608      3 ``VDD``, 2 ``VSS``
 =============  ===================================  ==========================
 
-The corner bumps count with the south and north strips. The row at y = 308
-lies over the channel between ``u_slice1`` and ``u_slice2`` and counts with
-the slices.
+In that floorplan the corner bumps counted with the south and north strips,
+and the row at y = 308 lay over the channel between ``u_slice1`` and
+``u_slice2`` and counted with the slices.
 
 IR drop
 ~~~~~~~
@@ -803,8 +847,19 @@ distances. ``VDD`` lies entirely in the top's grid and is held to the same
 Link repeater
 ~~~~~~~~~~~~~
 
-Stage 1 sits at the foot of the south strip (y about 1.8 um) and stage 2 at
-the top of the north strip (y about 614 um), so a link bit runs about 612 um
+The flow places two ``BUFx8_ASAP7_75t_L`` repeaters per link bit, one in the
+channel between ``u_slice1`` and ``u_slice2`` and one between ``u_slice2``
+and ``u_slice3``, so that no run spans more than one slice, and the inverter
+that synthesis leaves behind each stage 1 flop stands in the channel between
+``u_slice0`` and ``u_slice1`` (``flow/lpc_top/floorplan.tcl``). The second
+repeater came with commit f69f597, after extraction of the 566.19 um outline
+read 0.236 fF/um and up to 545 ps of slew on the 280 um runs from the first
+repeater to stage 2 (``runs/lpc_top_eco_convergence.rst``, section Link runs).
+
+The estimate below was made for the 616.14 um die of commit f04f11d with one
+repeater per bit, and is kept as the reason for the repeaters. Stage 1 sat
+at the foot of the south strip (y about 1.8 um) and stage 2 at the top of the
+north strip (y about 614 um), so a link bit ran about 612 um
 on M7 at 12.5 ohm/um and 0.15 to 0.24 fF/um. The slew of a distributed line
 is about 0.9 x r x c x L x L:
 
@@ -814,13 +869,13 @@ is about 0.9 x r x c x L x L:
   (y about 308 um) leaves two segments of about 306 um: 253 ps of wire slew
   (158 ps at 0.15 fF/um).
 
-The flow inserts one ``BUFx4_ASAP7_75t_L`` per bit as the repeater. Its
+The flow then inserted one ``BUFx4_ASAP7_75t_L`` per bit as the repeater. Its
 slow-corner rise transition at 160 ps of input slew is 222 ps into a
 segment's 73 fF, and the root-sum-square estimate of the far-end slew is
 sqrt(222 x 222 + 253 x 253) = 337 ps, 17 ps over the limit. At 0.15 fF/um
 (46 fF) it is 142 ps, and the estimate is 212 ps. At the high wire
 capacitance the estimate therefore leaves no margin, and the electrical
-check of the routed top decides. The 288 repeaters take about 29 um2 of the
+check of the routed top decides. The 288 repeaters took about 29 um2 of the
 channel's 2,084 um2.
 
 Departures from the plan

@@ -24,7 +24,11 @@ Results
 -------
 
 The final netlists did not exist yet, so the runs used the latest netlists of both levels, with the
-slices written from their databases.
+slices written from their databases. The first three rows were recorded with commit 6cd01b4 and the
+fourth, whose top has the synchronous resets, with d9a521f. The commits of the RTL and scripts that built
+these netlists were not recorded. ``bist-sim`` has since passed on the final netlists of ``make signoff``
+at 10e1509 (396 s) and c5fd8d5 (235 s) and of the top build at c9cd609 (``runs/lpc_top_signoff.rst``,
+``runs/lpc_top_ties_clocks.rst``).
 
 .. list-table::
    :header-rows: 1

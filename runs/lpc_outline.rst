@@ -33,7 +33,7 @@ Slice
 -----
 
 The slice was built from its floorplan with the flow of 0f44b44 (synthesis reused, the RTL of the slice being
-unchanged) in a development build folder, at 12 threads on a machine shared with other runs. The views were
+unchanged) in a development build folder, at 12 threads on a machine with other jobs running. The views were
 written with ``views.tcl`` of 6c72742, which adds the balance point (``clock_balance.txt``: 335.1 ps at SS
 over 563 port registers). Sign-off ran at 1b85964 (``make slice-signoff``).
 

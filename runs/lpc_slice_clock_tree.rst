@@ -9,10 +9,12 @@ clock pins are disconnected before the tree is built. The stage then re-reads th
 ``clock_tree_built`` set, so that the port delays count from the registers' mean arrival, and repairs setup
 at the slow corner and hold at the fast one with both loaded (hold margin 10 ps).
 
-The figures below are insertion delays of the 5,467 registers, measured as sign-off does (midway between
-early and late arrival, clock gates and SRAMs left out), and clock slew at the registers' clock pins at the
-typical corner, where the specification allows 60 ps. All were read after a quick global route of each
-variant on the same placed database.
+The runs were development runs on the RTL of the freeze (347e525), with flow scripts that were not yet
+committed. The stage and this record were committed together in 6cd01b4, and the script version of each run
+was not recorded. The figures below are insertion delays of the 5,467 registers, measured as sign-off does
+(midway between early and late arrival, clock gates and SRAMs left out), and clock slew at the registers'
+clock pins at the typical corner, where the specification allows 60 ps. All were read after a quick global
+route of each variant on the same placed database.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,8 @@ Slice flow checks on bad inputs
 The slice flow stops on an unconstrained endpoint, on a constraint that matches nothing, on an illegal
 macro and on an unconnected supply pin (``flow/lpc_slice/checks.tcl``), and ``scripts/check_floorplan.tcl``
 holds the placed database to the floorplan and scan targets. Each was run once on a bad input kept under
-``tests/cases`` and failed as intended. The good database passes all of them (``make slice-ci``).
+``tests/cases`` and failed as intended. The good database passes all of them (``make slice-ci``). The runs
+were recorded with the slice flow at commit a58e43f.
 
 .. list-table::
    :header-rows: 1

@@ -2,8 +2,10 @@ Slice global routing
 ====================
 
 Global routing runs in ``flow/lpc_slice/grt.tcl`` on the tree-built slice, followed by design and timing
-repair on the routed estimates. The first run used the adjustment that placement uses, 0.25 on every layer
-from M2 to M6, and gave timing that no repair could close::
+repair on the routed estimates. The runs below were development runs on the RTL of the freeze (347e525). The
+chosen adjustment went into the flow with commit 6cd01b4, and this record was written at dea8b76. The
+commits of the runs themselves were not recorded. The first run used the adjustment that placement uses,
+0.25 on every layer from M2 to M6, and gave timing that no repair could close::
 
     [INFO GRT-0101] Running extra iterations to remove overflow.
     [INFO GRT-0018] Total wirelength: 472777 um
@@ -59,7 +61,7 @@ before the route, so that the clock nets stay on M4 to M6. With the tree and pla
      - 240
 
 The chosen setting had no overflow. Setup and hold were repaired on the global-route estimates in the stage itself (WNS +0.6 ps at SS, hold
-+9.7 ps at FF with a 10 ps margin, in the final run).
++9.7 ps at FF with a 10 ps margin, in the last of these runs).
 
 Tag SRAM spacing
 ----------------

@@ -53,7 +53,7 @@ Build and sign-off
 ------------------
 
 A development build of the slice then ran from its floorplan with the flow of f0f6b3f (the tree buffers
-above and the setup margin at 70 ps) at 6 threads, on a machine shared with other runs, and with the ECO
+above and the setup margin at 70 ps) at 6 threads, on a machine with other jobs running, and with the ECO
 of ce6a42a, whose first round had stopped on GRT-0229 in the global route of the routed slice (the
 detailed router's access points, now cleared first). The route left setup and hold met on extracted wires,
 so the ECO's round found nothing to mend and the routed database became final.
@@ -87,8 +87,18 @@ clock slew 25.9 ps at TT, no slew or capacitance pin over its limit (worst slew 
 went to ``runs/signoff.csv``. ``lock`` was not compared (the build's checkout holds no lock folder) and
 ``levels`` does not apply to the slice.
 
-This build ran at 6 threads, where the flow pins 12, and its stages before the ECO were made with the
-scripts of f0f6b3f, which match 423ca4f's except for the ECO; a ``make signoff`` at 12 threads may route
-differently. The hold slack left at TT and FF is 4.0 to 4.4 ps. Flat timing across both levels can read
-hold inside a block a few ps worse than the block alone, so it may still show hold misses inside the
+This build ran at 6 threads, where the flow then pinned 12, and its stages before the ECO were made with
+the scripts of f0f6b3f, which match 423ca4f's except for the ECO; a ``make signoff`` at 12 threads may
+route differently. The hold slack left at TT and FF is 4.0 to 4.4 ps. Flat timing across both levels can
+read hold inside a block a few ps worse than the block alone, so it may still show hold misses inside the
 slices; it has not run on this slice.
+
+Later builds
+------------
+
+Commit 072669d pinned the slice flow at 6 threads (dbd0fa3 later set 12). Its commit message records that
+the slice was built again at that commit from an empty build folder on a new machine at 6 threads and gave
+the signed-off figures again (SIGNOFF PASS, setup +20.0 ps, hold +4.0 ps, 39.957 mW, ``runs/signoff.csv``
+unchanged). No other record of that build was kept, so its stage figures and cell counts are not known.
+``make signoff`` at 9776bec then built the slice at 12 threads from a clean checkout and signed it off
+with the same figures (``runs/make_signoff.rst``).

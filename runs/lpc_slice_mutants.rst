@@ -84,8 +84,11 @@ The bench there has the runs of ``design.json`` at that commit, with ``reset_edg
 whose cases moved into ``errors``. The six survivors of the control draw were not worked on, and the
 control draw still sits at its bar.
 
-Survivor 10 is equivalent at the ports
---------------------------------------
+Survivor 10 argued equivalent at the ports
+------------------------------------------
+
+This is an argument, not a proof. Mutant 10 was proved equivalent later, at the slice's own outputs and
+one cycle at a time from reset (Proofs of 10 and 93, and 90 at the slice's ports, below, at 4441b5f).
 
 Mutant 10 takes the reset away from ``replay_pick_q`` in the pending table. The register is loaded at
 every edge with ``replay_open != '0``, which depends only on the entry states and on ``pop``. At the first
@@ -194,10 +197,12 @@ mutants)::
      - 29 of 30 (97%)
      - 18 of 20 (90%)
 
-Survivors 90 and 93 are equivalent at the ports
------------------------------------------------
+Survivors 90 and 93 argued equivalent at the ports
+--------------------------------------------------
 
-Neither was proved. The arguments follow, with the simulations that back them.
+Neither was proved here. The arguments follow, with the simulations at 745de76 that back them. Mutant 93
+was later proved equivalent at the slice's outputs, and mutant 90 was found to change the slice's own
+output ``wb_pending`` (Proofs of 10 and 93, and 90 at the slice's ports, below).
 
 **90.** The slice's ``wb_pending`` is read only by the sequencer, in FLUSHING, which moves on at
 ``flushed && axi_idle && !(|wb_pending_q)``. FLUSHING follows DRAINING, so every slice is drained (pending
@@ -209,7 +214,7 @@ reaches the sequencer at E+1, and ``flushed`` is set at E+2. In the first cycle 
 copy of ``wb_pending`` is already 0, so the term never holds the state, and no port of the top differs.
 The term only restates the flush's own wait. In a scratch copy of the RTL, a probe that raises an error
 whenever the copy of ``wb_pending`` is set in FLUSHING with ``flushed`` set never fired in the twelve runs at
-seeds 1 to 12, and the mutation copied by hand passed the same 144 runs.
+seeds 1 to 12 (745de76), and the mutation copied by hand passed the same 144 runs.
 
 **93.** The write enable of tag SRAM 2 is held at 1 while ``bist_busy`` is high, so every read cycle of the
 March C- engine writes as well. The chip enable still follows the engine, and the word written in a read
@@ -221,7 +226,7 @@ that the bench injects act at a write, so BIST_FAIL reads the same. After BIST t
 valid bits, and the tag words written during BIST are never used. Outside BIST the enable is unchanged. A
 macro that returned the new word in a write cycle would show the mutant as a BIST failure of tag way 2, but
 neither model does, so no bench input can show it. The mutation copied by hand passed ``bist`` at seeds 1 to
-12.
+12 (745de76).
 
 Run at a7adf81 and proofs
 -------------------------
@@ -481,8 +486,9 @@ redundant. If that holds, no test through the top can catch 90, and a test has t
 port. A better test would be an extra bench of the slice alone (``[[extra_bench]]`` in
 ``signoff/lpc_slice.toml``, which counts for the mutant check) that evicts a dirty line with its write
 response held and checks that ``wb_pending`` is high from the edge after the write-back leaves on
-``wb_valid`` until shortly after its write response, and low whenever no write-back is outstanding. It was not written, and the bench
-is unchanged.
+``wb_valid`` until shortly after its write response, and low whenever no write-back is outstanding. It had
+not been written at commit c8cb9d2, when this section was recorded. The slice bench that followed is in A
+slice bench for mutant 90, below.
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +506,9 @@ is unchanged.
      - argued; no proof
      - proved equivalent at the slice's outputs, with tag SRAM 2 tracked at one free address
 
-Sign-off's mutant check was not run again. Its own proof is unchanged, so it still lists all three as
-survivors, and the bars stand at 29 of 30 and 18 of 20. No proof covers the top with mutant 90.
+Sign-off's mutant check was not run again at c8cb9d2. Its own proof is unchanged, so it still listed all
+three as survivors, and the bars stood at 29 of 30 and 18 of 20. No proof covers the top with mutant 90.
+The check at 678f733 with the slice bench caught 90 (A slice bench for mutant 90, below).
 
 A slice bench for mutant 90
 ---------------------------

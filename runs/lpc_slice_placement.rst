@@ -2,9 +2,12 @@ Slice floorplan and placement timing
 ====================================
 
 The slice runs through ``make slice-place``: floorplan, power grid, scan flop replacement, global
-placement with electrical and setup repair, and legalization, each an OpenROAD session of its own with
-4 threads. Setup is read at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAM models and
-35 ps of uncertainty. The clock is ideal with zero latency, since no tree is built yet.
+placement with electrical and setup repair, and legalization, each an OpenROAD session of its own with 4
+threads. The runs were recorded with the slice flow of commit a58e43f, at ``PENDING_ENTRIES`` = 8 (the
+same commit set the package to 4). The earlier RTL of the timing table is a revision from before that
+commit, which git does not hold. Setup is read at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on
+the SRAM models and 35 ps of uncertainty. The clock is ideal with zero latency, since no tree is built
+yet.
 
 Floorplan
 ---------

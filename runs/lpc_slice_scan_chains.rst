@@ -2,7 +2,9 @@ Slice scan chains
 =================
 
 The slice's 5,467 scan flops are stitched into six chains on ``clk`` by ``flow/lpc_slice/stitch.tcl``, after
-global placement and before legalization. The flops are cut into six horizontal bands of equal count, and
+global placement and before legalization. The figures are from development builds on the RTL of the freeze
+(347e525), recorded with commit 6cd01b4 and updated with d9a521f. The commits of the builds' scripts were
+not recorded. The flops are cut into six horizontal bands of equal count, and
 each chain runs east through the upper half of its band and back west through the lower half, snaking up
 and down columns 2 um wide. Both ends of every chain then lie near the west edge, where the scan pins are
 moved to the nearest free M4 track. Each scan port gets a BUFx4 beside its pin, and the tie cells that

@@ -10,9 +10,9 @@ cells, no adder map, ``SYNTH_ARGS = -noabc`` and ABC's delay script, with the hi
 Cell count
 ----------
 
-We synthesized the same RTL at three values of ``PENDING_ENTRIES`` (8 was the package value at the time, the
-other two in scratch copies of the package). ABC's buffers are removed at the floorplan, so the count without them
-is the logic that gets placed.
+We synthesized the slice RTL recorded in commit a58e43f at three values of ``PENDING_ENTRIES`` (8 was the
+package value at the time, the other two in scratch copies of the package). ABC's buffers are removed at the
+floorplan, so the count without them is the logic that gets placed.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,8 @@ is the logic that gets placed.
 Each pending entry costs about 1,020 cells (925 without buffers) and 230 flops. The plan's estimate of
 24,000 cells is out of reach through this parameter: the line state (2,048 flops, about 12,000 cells with
 their 256-way read multiplexers and write decode) and the pseudo-LRU bits (768 flops, about 4,500 cells)
-alone take 16,500 cells. An earlier revision of the RTL gave 50,103 cells at 8 entries.
+alone take 16,500 cells. An earlier revision of the RTL, which git does not hold, gave 50,103 cells at 8
+entries.
 
 Clock gating
 ------------

@@ -182,7 +182,9 @@ Not run
 -------
 
 - Detailed route, the ECO and sign-off of the top with the new balance point; the figures above end at
-  global route.
+  global route. The later builds in the 566.19 um outline route and run the ECO with it
+  (``runs/lpc_top_global_route_regions.rst``, ``runs/lpc_top_eco_convergence.rst``).
 - Flat timing of the new tree: it needs the routed and extracted top.
-- The views of the re-shaped slice: its routed build was still running, so the balance point of the
-  new outline is not known yet.
+- The views of the re-shaped slice: its routed build was still running at this record's commit
+  (27f31fc). Its views, written later with ``views.tcl`` of 6c72742, give 335.1 ps at SS over 563 port
+  registers (``runs/lpc_outline.rst``).

@@ -8,6 +8,11 @@ Each regfile pin then joins the nearest leaf of the register tree, and each cloc
 own from the ``clk`` port. The stage re-reads the SDC with ``clock_tree_built`` set and repairs setup at the
 slow corner and hold at the fast one (hold margin 10 ps).
 
+The figures below are from development builds of the top recorded with commit d9a521f. The commits of the
+builds themselves were not recorded. Since commit 50f7ac1 the tree balances each slice on its port
+registers' mean latency instead of the view's insertion delay used here
+(``runs/lpc_top_balance_point.rst``).
+
 Slice insertion delay
 ---------------------
 

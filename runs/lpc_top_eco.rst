@@ -29,7 +29,7 @@ minutes). In pass 2 it stopped::
     [ERROR DRT-1231] Pin u_axi.wq_entry\[6\]\[59\]$_DFFE_PP_/SI does not have access point
 
 The stage's loop dropped the wires of that flop's nets and started the route again, from pass 0
-(27,562 violations 20 minutes later). The session ended during that retry.
+(27,562 violations 20 minutes later). The run ended during that retry, with no routed result.
 
 Diagnosis: keeping wires saved no router time, and a kept wire can leave a pin without access. From
 10e1509 the ECO drops every signal wire and routes from the guides, as the route stage does.
@@ -86,7 +86,7 @@ repaired placement, as the global route stage does. It did not converge::
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 The global route stage's first route had 783,949 um with no overflow, on the placement before its own
-repairs. A fifth more wire would cost timing everywhere, so this was reverted (2e87ab0).
+repairs. A fifth more wire would cost timing everywhere, so this was reverted (3a0b877).
 
 Fourth run: unchanged nets keep their guides (adf7445, c5fd8d5)
 -----------------------------------------------------------------

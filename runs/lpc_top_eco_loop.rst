@@ -5,7 +5,7 @@ The development build at c9cd609 (``runs/lpc_top_ties_clocks.rst``) lost setup t
 from +29.7 ps at global route to -146.1 ps on the route's extraction, and to -222.7 ps after the ECO. This
 record covers the changes of a5f3c40 (long nets before routing) and a1b1fa1 (the ECO in rounds), tried on
 copies of that build's databases. The slice views are those of c5fd8d5, as in that build. The runs used 4
-threads on a shared machine, so their times are longer than a build's at 12.
+threads on a machine with other jobs running, so their times are longer than a build's at 12.
 
 Cause
 -----
@@ -80,7 +80,7 @@ The first reproduced c9cd609's own figures exactly.
      - 683.3 ps; 676.7 to 687.9 ps
      - 629.9 ps; 646.9 to 673.5 ps
      - 640.0 ps; 647.4 to 673.6 ps
-   * - stage time, 4 threads, shared machine
+   * - stage time, 4 threads, other jobs running
      - 20.5 min
      - 38.8 min
      - 34.7 min
@@ -105,8 +105,9 @@ The rounds stop when setup and hold are at least 0 at both corners and no pin br
 limit, when a round gains nothing (no slack miss 1 ps smaller and no fewer pins over a limit), or after
 ``eco_rounds`` (3); the best round is copied to ``final.odb``. ``flow/lpc_slice/eco.tcl`` does the same.
 The slice's ECO used to keep the wires of unchanged nets. It now drops them too, since the global route at
-the start of a round needs a die without wires, and its detailed route had taken longer with the kept
-wires than the route stage's without them (77 against 74 minutes at c5fd8d5).
+the start of a round needs a die without wires, and its detailed route with the kept wires was no faster
+than the route stage's without them (about 77 minutes each for the slice at c5fd8d5, where the route stage
+took 4,610 s, ``runs/lpc_slice_signoff.rst``).
 
 The resizer now takes the parasitics of new and changed nets from their incremental global route
 (``est::set_parasitics_src global_routing``), and every other net keeps its extracted ones. Three traps
@@ -191,10 +192,11 @@ Not run
 -------
 
 - The top's full flow from placement to sign-off with a5f3c40; the figures above end at global route.
-- A full round with its detailed route and extraction, on the top or the slice. The shared lock for runs
-  over 12 GB was taken by other runs, and a round on 4 threads takes about two hours, which would have kept
-  the lock from the final build. Whether a round gains on extraction, and how many rounds the top needs,
-  is still open.
+- A full round with its detailed route and extraction, on the top or the slice. A round on 4 threads
+  takes about two hours and more than 12 GB of memory, which the machine did not have free at the time
+  (commit f253a23). Whether a round gains on extraction, and how many rounds the top needs, was open at
+  that commit. Later builds ran full rounds (``runs/lpc_top_global_route_regions.rst``,
+  ``runs/lpc_top_eco_convergence.rst``).
 - The slice's ECO beyond its first repair. On the c5fd8d5 slice the first round read no ``EST-0027``, put
   in 6 repeaters and 1,509 hold buffers, and ended at setup +11.7 ps and hold +16.0 ps on its own
   estimate (9.4 minutes, 3.9 GB before the route). Its detailed route took 77 minutes at 12 threads in the

@@ -136,11 +136,11 @@ column does not clear with more passes; the run was stopped there.
 Regions clear of the pin bands
 ------------------------------
 
-The wraps lie next to the slices. Trials on one clock tree database (a development build of the top on
-views of the placed slice, whose clock pin carried the unbuffered clock net's 1.86 pF; it was set to
-2 fF, and the balance point to 0, so that the tree came out as with the routed slice's views), each a
-global route with 50 congestion rounds and resistance-aware layers but without the stage's repairs,
-at 9 threads:
+The wraps lie next to the slices. Trials on one clock tree database (a development build of the top,
+whose commit was not recorded, on views of the placed slice, whose clock pin carried the unbuffered clock
+net's 1.86 pF; it was set to 2 fF, and the balance point to 0, so that the tree came out as with the
+routed slice's views), each a global route with 50 congestion rounds and resistance-aware layers but
+without the stage's repairs, at 9 threads:
 
 .. list-table::
    :header-rows: 1
@@ -179,15 +179,18 @@ east column between the slices and the regfiles (5,149, by height mostly between
 along the slices' edges (3,335), east of the regfiles (1,005), in the west strip (931) and in the channels
 (150), now mostly on M2 to M5 (M3 1,890 and M2 1,316 in the column).
 
-The flow now sets those regions (clear of the bands and of the regfiles). In the full build on the signed-off
-slice's views the stage finished with 132 wraps: 16 congestion rounds, setup +46.4 ps and hold +6.3 ps
-after the route, +34.1 ps and +6.7 ps at the end of the stage, no link run off the column or off M7.
+The flow now sets those regions (clear of the bands and of the regfiles), committed with the column's
+blockage below in 7d74a06. In a full development build with the regions but without the blockage, on the
+signed-off slice's views (its commit was not recorded), the stage finished with 132 wraps: 16 congestion
+rounds, setup +46.4 ps and hold +6.3 ps after the route, +34.1 ps and +6.7 ps at the end of the stage, no
+link run off the column or off M7.
 
 Cell density in the east column
 -------------------------------
 
 The column holds the AXI logic beside the regfiles. Cell area there after the clock tree, by 50 um of
-height (x = 190.5 to 202.4 um, 595 um2 a bin):
+height (x = 190.5 to 202.4 um, 595 um2 a bin), in the development build without the blockage (commit not
+recorded) and in the build of 7d74a06 with it:
 
 .. list-table::
    :header-rows: 1
@@ -257,10 +260,10 @@ gcells over, by 48,718 guides in all, on the build with the blockage (53,466 wit
 where the regions keep off: over the regfiles (x = 200 to 215 um, y = 200 to 350 um, about 2,000 to 3,300
 a 5 x 50 um bin), beside the slices' edges (x = 10 to 15 and 190 to 195 um, about 1,000 to 1,700 a bin),
 and at the west strip's strap group (x = 0 to 5 um). There M7 counts twice its free tracks. Regions on every
-gcell outside the slices with at least 60% of its tracks free (289 regions) wrapped 307 gcells, and that
-global route had not finished after 20 minutes (9 threads on 6 cores, beside a detailed route), so with M7 held to its real tracks outside the
-slices the strips do not hold the top's vertical wiring. The detailed router has so far made up the
-difference in the build with the blockage.
+gcell outside the slices with at least 60% of its tracks free (289 regions, in a trial whose database was
+not recorded) wrapped 307 gcells, and that global route had not finished after 20 minutes (9 threads on 6
+cores, beside a detailed route), so with M7 held to its real tracks outside the slices the strips do not
+hold the top's vertical wiring. In the build with the blockage the detailed router made up the difference.
 
 Full route with the blockage
 ----------------------------
@@ -310,7 +313,8 @@ every net again (violations after each pass 54,108, 8,625, 5,551, 1,100, 431, 26
     ECO round 1: setup -153.2 ps, hold -11.7 ps, 471 slew and 2 capacitance violations before,
                  setup -20.4 ps, hold -8.0 ps, 170 slew and 0 capacitance violations after, 4723 s
 
-Its second round had started when this was written; no sign-off run has read this layout.
+Its second round had started at commit 335bfe3, when this section was written, and no record gives its
+result. No sign-off run has read this layout.
 
 Open
 ----
@@ -322,3 +326,8 @@ Open
 - M7 over the regfiles and beside the slices' edges counts twice its free tracks in the global route
   (above); with M7 held to its real tracks outside the slices the global route does not finish.
 - The 132 wrapped gcells that are neither at the bands nor over the regfiles.
+
+These items are as of commit 335bfe3. The build at 86478a6 took the ECO to setup -3.6 ps after its first
+round, and sign-off's timing and IR groups ran on it (``runs/lpc_top_eco_convergence.rst``). In
+``make signoff`` at 9776bec, with M2 closed beside the slices (6e8c5c1), the M2 markers at the east edge
+are gone and six M4 spacing markers stand at the slices' edges instead (``runs/make_signoff.rst``).

@@ -1,16 +1,19 @@
 Top VDD drop in the east strip
 ==============================
 
-The top in its 216 x 566.19 um outline had an estimated VDD drop of 1.92% at global route, against the
-specification's 1.8% for the top, with the worst point at a clock leaf buffer in the east strip beside the
-regfiles. We traced it to the 4.4 um wide strip of rows between the regfiles and the east core edge, which
-had no VDD strap above M6 for the regfiles' whole length, and gave that strip a VDD strap on M7 and on M5
-of its own in ``flow/lpc_top/pdn.tcl`` (aa5b16f). On the rebuilt top the estimate reads 1.99% before the
-change and 1.55% after it, with the worst point moved to the fill-buffer regfile ``u_axi.u_fill_lo``.
+The top in its 216 x 566.19 um outline had an estimated VDD drop of 1.92% at global route (a development
+build whose commit was not recorded), against the specification's 1.8% for the top, with the worst point
+at a clock leaf buffer in the east strip beside the regfiles. We traced it to the 4.4 um wide strip of
+rows between the regfiles and the east core edge, which had no VDD strap above M6 for the regfiles' whole
+length, and gave that strip a VDD strap on M7 and on M5 of its own in ``flow/lpc_top/pdn.tcl`` (aa5b16f).
+On the rebuilt top the estimate reads 1.99% before the change and 1.55% after it, with the worst point
+moved to the fill-buffer regfile ``u_axi.u_fill_lo``.
 
-Every figure here is an estimate, not a sign-off result. No routed top exists in this outline, so every
-figure comes from a clock-tree database (``4_cts.odb``) with placement parasitics, and sign-off's own
-``ir`` check has not run on any of them.
+Every figure here is an estimate, not a sign-off result. At this record's commit (2942902) no routed top
+existed in this outline, so every figure comes from a clock-tree database (``4_cts.odb``) with placement
+parasitics, and sign-off's own ``ir`` check had not run on any of them. It later read VDD 1.497% on the
+ECO database of the build at 86478a6, which has these straps (``runs/lpc_top_eco_convergence.rst``,
+section Static IR on the same database).
 
 Method
 ------
@@ -33,7 +36,7 @@ to 4.80 mW in all. The 3,537 hold and rebuffer cells that repair adds after the 
 ``global_connect`` have no supply connection until a later stage connects them, and the estimate
 connects them first.
 
-.. list-table:: Development top's clock-tree database, grid of bbbdabf, VDD
+.. list-table:: Development top's clock-tree database (build commit not recorded), grid of bbbdabf, VDD
    :header-rows: 1
 
    * - power for the estimate
@@ -148,8 +151,11 @@ What was not run
 ----------------
 
 - Global and detailed routing, extraction and the ECO of the rebuilt top, so the straps' cost in routing
-  tracks and their DRC are not known. Both are full-height and take one track column each in the east strip.
-- Sign-off's ``ir`` check. The estimate uses placement parasitics, cell power from another layout for all
-  but the clock drivers, and no power for about 5,100 cells without an entry in the table (mostly hold
-  buffers, taps and boundary cells).
-- The VDD row of ``signoff/pending`` belongs to the last sign-off run (old outline) and is left as it is.
+  tracks and their DRC were not known at this record's commit. Both are full-height and take one track
+  column each in the east strip. Later builds with the straps were routed
+  (``runs/lpc_top_global_route_regions.rst``, ``runs/lpc_top_eco_convergence.rst``).
+- Sign-off's ``ir`` check, which ran later on the build at 86478a6 (above). The estimate uses placement
+  parasitics, cell power from another layout for all but the clock drivers, and no power for about 5,100
+  cells without an entry in the table (mostly hold buffers, taps and boundary cells).
+- The VDD row of ``signoff/pending`` belonged to the last sign-off run (old outline) and was left as it
+  was. The IR row was removed at 84ef507, after the run on the build at 86478a6.

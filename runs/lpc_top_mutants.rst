@@ -134,7 +134,8 @@ the eviction held::
 ``make bench-case`` runs this case. The tool's own mutant (slice 3 alone) was caught by ``flush`` at the
 same cycle as the first line above.
 
-**15 is equivalent at the ports.** With ``ren`` stuck at 1 the upper write-back regfile reads at every edge
+**15, argued equivalent at the ports** (proved later, in Proofs of 15 and 102 below). With ``ren`` stuck
+at 1 the upper write-back regfile reads at every edge
 instead of only at the edges where ``w_read`` or the BIST read step is high. Its read data is used in two
 places, each one edge after a read: ``axi_wdata`` loads ``wb_rdata`` at the edge after ``w_read``, and
 ``lpc_bist_ctrl`` compares ``rf_rdata`` at the edge after ``step_read`` (``check``). ``w_read`` never comes
@@ -143,7 +144,8 @@ reads too, because the model's read register takes the next word at the same edg
 takes the old one. The extra reads change ``rdata`` only between uses, and nothing else reads it, so no input
 shows a difference at a port. The tool's rule for unused reads did not set it aside.
 
-**102 is equivalent in the RTL.** ``clamp_iso_n[10]`` drives the east clamps of slice 3 (``rd_*``,
+**102, argued equivalent in the RTL** (proved later under the assumptions given in Proofs of 15 and 102
+below). ``clamp_iso_n[10]`` drives the east clamps of slice 3 (``rd_*``,
 ``fill_ack`` and ``wb_*`` apart from ``wb_pending``). Stuck at 1 they let these outputs through while the
 sequencer has the clamps on. The top uses them only through ``rd_valid``, ``wb_valid`` and ``fill_ack``:
 its read and write-back queue counters and its fill state are cleared and held while ``slice_rst_n`` is low,

@@ -2,8 +2,12 @@ Top detailed route
 ==================
 
 The top routes in ``flow/lpc_top/drt.tcl`` on the globally routed top, and then goes through fill, the
-ECO, the final views and the GDS merge. The first detailed route stopped in its first pass, 18 minutes in,
-at 60% of the die::
+ECO, the final views and the GDS merge. The runs up to the section Run with the routed slice views are
+development runs made before commit 5bb7438, which carries their fixes and in which they were recorded.
+Their commits were not recorded. The first row of the table in Link runs round the slices matches the
+global-route figures that commit d9a521f gives for its build (setup +0.5 ps, hold -6.0 ps).
+
+The first detailed route stopped in its first pass, 18 minutes in, at 60% of the die::
 
     Completing 50% with 21092 violations.
     [ERROR DRT-0255] Maze Route cannot find path of net g_slice_edge\[0\].u_iso_rsp_data.in\[25\] in worker of routeBox ( 11970 71820 ) ( 15960 75810 ).
@@ -119,13 +123,12 @@ In that run the router gave no DRT-0419 warning (1,036 before) and no DRT-0255. 
     [INFO DRT-0199]   Number of violations = 19856.
 
 The second pass ended with 4,132, the twelfth with 170 and the fifteenth with 140, and the run was still
-in its sixteenth pass when this record was written.
+in its sixteenth pass at commit 3f1d847, when those counts were recorded.
 
 A development run on the same scripts with the earlier slice views ended its first pass with 20,210
 violations, also without DRT-0255, and was stopped at 40% of the second pass (16,060). The later passes,
-fill, the ECO, the final views and the GDS merge had not run when this record was written, so the routed
-violation count, the routed timing and the ECO's behaviour (its slew repair of the link runs and the
-retry on DRT-1231) are not yet known.
+fill, the ECO, the final views and the GDS merge had not run at commit 10f00de, when this section was
+written. The next section gives the routed violation count, the routed timing and the ECO's first run.
 
 Detailed route to pass 24, fill and the ECO
 -------------------------------------------
@@ -169,10 +172,10 @@ The stage drops that cell's wires and routes again from pass 0; the second retry
 60% into its second pass (``Out of memory: Killed process ... (openroad.bin) ... anon-rss:23566576kB``),
 after 7,824 s of the stage, while the top's sign-off run, flat timing and the netlist simulations of
 `lpc_top_signoff <lpc_top_signoff.rst>`__ ran beside it on the same 47 GB machine. That is a fault of how
-the runs were packed, not of the stage; the stage has therefore not yet shown whether it converges.
-Each retry costs about 40 minutes, so the ECO as written takes longer than the first route. Its next form
-should keep the repair small (margins before routing) and find cells without pin access before the route
-starts.
+the runs were packed, not of the stage. At commit 5b597b1 the stage therefore had not shown whether it
+converges. Each retry costs about 40 minutes, so the ECO as written takes longer than the first route. Its
+next form should keep the repair small (margins before routing) and find cells without pin access before
+the route starts. The later ECO runs are in ``runs/lpc_top_eco.rst``.
 
 Sign-off baseline on the routed top before the ECO
 --------------------------------------------------
@@ -181,7 +184,8 @@ So that every top check has a figure while the ECO runs, the filled database bef
 (``6_fill.odb``) was taken as ``final.odb`` in a separate work tree at commit d7cd851 and went through the
 committed views and GDS stages (``make -o build/lpc_top/final.odb build/lpc_top/final.gds``). The GDS merge
 first failed (``Cannot determine format from filename in Layout.write``, output named ``final.gds.new``);
-commit fe0e27d is the fix. The picture ``doc/images/lpc_top_routed.png`` is of this database. The slice views
+commit fe0e27d is the fix. The picture ``doc/images/lpc_top_routed.png`` was drawn from this database at
+5b597b1 and has since been replaced (last at 279f5fa, from the build at 7d74a06). The slice views
 and GDS in it are those of the slice's first sign-off build. The sign-off run on it is in
 `lpc_top_signoff <lpc_top_signoff.rst>`__.
 
@@ -200,10 +204,10 @@ Route in make signoff
 The top of ``make signoff`` (flow scripts of e67e8f1, 12 threads, the slice's routed views with the carved
 abstract) changed in four ways since the route above: a buffer at every port, the clamps moved beside their
 slice pins before repair (repaired first, the slice outputs had got buffers, which were moved in place of
-the clamps: 760 ps through one clamp at global route in a development run), the slice clock gates sized to
-ICGx4 (the RTL's ICGx1 drove the slice clock pin with 447 ps of slew), and a setup margin of 40 ps up to
-detailed route. Stage times: floorplan 13 s, grid 115 s, placement stages 227 s, tree 67 s, global route
-705 s, detailed route 4,013 s, fill 52 s.
+the clamps: 760 ps through one clamp at global route in a development run before 54b49bc, whose commit was
+not recorded), the slice clock gates sized to ICGx4 (the RTL's ICGx1 drove the slice clock pin with 447 ps
+of slew), and a setup margin of 40 ps up to detailed route. Stage times: floorplan 13 s, grid 115 s,
+placement stages 227 s, tree 67 s, global route 705 s, detailed route 4,013 s, fill 52 s.
 
 Global route repaired to setup +13.5 ps and hold +9.0 ps; the clock tree's registers sit at 681.2 ps mean
 latency (SS) with 116.5 ps of spread, and the slices' sums (arrival plus insertion from their views) lie

@@ -2,8 +2,10 @@ Top scan chains
 ===============
 
 The top's chains are stitched by ``flow/lpc_top/stitch.tcl`` on the globally placed database, before
-legalization. Every top flop except the ten synchronizer stages is a scan flop after the synchronous-reset
-RTL, so the stage left out only the synchronizers::
+legalization. The figures are from a development build of the top recorded with commit d9a521f. The commit
+of the build itself was not recorded. The scan shift simulation of ``make signoff`` at 10e1509 shifted
+chains of the same lengths (``runs/lpc_top_signoff.rst``). Every top flop except the ten synchronizer
+stages is a scan flop after the synchronous-reset RTL, so the stage left out only the synchronizers::
 
     CHAINS 24:1402 25:1403 26:1403 27:1403 28:49
     CHAINS left out: 10 synchronizer flops, 0 without a scan twin, 0 tie cells removed, 3 hop buffers

@@ -134,10 +134,13 @@ The tool's lines for each miss::
     fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (0.55, 238.46) in lpc_top, (0.55, 238.50) in lpc_top; stock blocks have none
     fail rule/M8.L.1: 37 of 'Minimum feature length of M8 : 40nm' at (187.56, 271.64) in lpc_top, ... and 34 more; stock blocks have none
     fail rule/M8.S.1: 42 of 'Min. spacing between two M8' edges, when both edges are >= 80 nm : 40nm' at (187.44, 274.96) in lpc_top, ... and 39 more; stock blocks have none
-    fail lpc_slice: /var/cache/lpc/rel_build/signoff/lpc_top/report.json says OPEN [open: listed at the block's level]
+    fail lpc_slice: .../signoff/lpc_top/report.json says OPEN [open: listed at the block's level]
 
-The slew and capacitance lines repeat for TT and FF and for shift mode. The routing check also listed
-end-of-line and spacing markers on M3, M6 and M8 at the slices' east edge (x = 187.4 um), 73 in all.
+The ``lpc_slice`` line is quoted as first recorded, with the build folder's path shortened. It names the
+top's report where the run at c5fd8d5 names the slice's, and the run's log is not kept, so the path could
+not be checked. The slew and capacitance lines repeat for TT and FF and for shift mode. The routing check
+also listed end-of-line and spacing markers on M3, M6 and M8 at the slices' east edge (x = 187.4 um), 73
+in all.
 
 Diagnosis:
 
@@ -220,7 +223,9 @@ hold repair.
 IR maps
 ~~~~~~~
 
-``ir-maps`` in the same make signoff drew the five maps in ``doc/images``::
+``ir-maps`` in the same make signoff drew the five maps in ``doc/images``. The two slice maps there are
+still this run's. The top maps were replaced by later runs, last by those of the build at c9cd609
+(``runs/lpc_top_ties_clocks.rst``)::
 
     lpc_top VDD: 1288257 points, worst 18.10 mV (2.59%) at u_axi.u_fill_hi.u_macro (203.5, 252.4) um
     lpc_top VDD_PC with slices: 1229700 points, 4 block copies pasted, worst 24.39 mV (3.48%) at u_slice2/delaybuf_12_clk (39.3, 436.1) um
@@ -243,7 +248,8 @@ top judged the routed and filled database before the ECO. In a separate work tre
 pass 24) was taken as ``final.odb``, and the committed stages wrote the netlist, DEF, SPEF and GDS
 (``make -o build/lpc_top/final.odb build/lpc_top/final.gds``, with the GDS fix of fe0e27d). The slice
 views, netlist and GDS in it are those of the slice's first sign-off build (flow scripts of 6098474), for
-which the top was placed and its tree balanced; the slice rebuilt this session was not used at the top.
+which the top was placed and its tree balanced. The slice rebuilt from an empty build with the flow of
+3f1d847 (``runs/lpc_slice_signoff.rst``, second run) was not used at the top.
 The floorplan of that build is the one before 8ded336 (die-edge pins on the rails' tracks).
 
 ``signoff run signoff/lpc_top.toml --out build/signoff/lpc_top -D slice_views=build/lpc_slice/views``
@@ -364,8 +370,8 @@ those paths at the top with flat timing as the judge, or gives the slice's scan 
 IR maps
 ~~~~~~~
 
-``make ir-maps`` drew the five maps in ``doc/images`` from the voltage files of the two sign-off runs (the
-slice's is its first build)::
+``make ir-maps`` drew the five maps then in ``doc/images``, since replaced by later runs (above), from the
+voltage files of the two sign-off runs (the slice's is its first build)::
 
     lpc_top VDD: 1291998 points, worst 78.16 mV (11.17%) at u_axi.u_fill_lo.u_macro (203.5, 289.1) um, colours 0 to 12.6 mV
     lpc_top VDD_PC with slices: 1242512 points, 4 block copies pasted, worst 3.25 mV (0.46%) at u_slice0/clkbuf_sram_0 (39.0, 159.6) um, colours 0 to 16.8 mV

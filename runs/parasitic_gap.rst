@@ -16,8 +16,9 @@ Builds compared:
   ``5_route.spef``.
 
 In each pair the two databases hold the same netlist, so every net and endpoint has a partner. Sign-off
-extracts with the same rules and via resistances: for each level's final database, the sign-off run's
-``parasitics/SS.spef`` holds the same values as the flow's ``lpc_*_slow.spef`` (compared line by line).
+extracts with the same rules and via resistances. On one final database of each level, the sign-off run's
+``parasitics/SS.spef`` held the same values as the flow's ``lpc_*_slow.spef`` when compared line by line.
+Which builds' sign-off runs were compared was not recorded.
 
 Method
 ------

@@ -31,8 +31,8 @@ The run fails on any unknown bit in the top's state, on an unknown output port, 
 not the input of two cycles before, on a response that differs from the reference, on a DRAM record
 that differs after a flush, on a slice ``rst_n`` that is not low or a slice clock edge while VDD_PC is
 off, and on a time-out. The top's state is every flop and latch of the top netlist and the read
-registers of the four regfiles (5,930 bits at the CTS netlist). It is checked at both clock edges from
-the end of reset to the end of the run.
+registers of the four regfiles (5,930 bits at the CTS netlist of the runs recorded with 6cd01b4). It is
+checked at both clock edges from the end of reset to the end of the run.
 
 How to run
 ----------
@@ -45,7 +45,12 @@ Results
 -------
 
 The final netlists did not exist yet, so the runs used the latest netlists of both levels. The slice
-netlists were written from the slice databases with ``write_verilog``.
+netlists were written from the slice databases with ``write_verilog``. The first three rows were recorded
+with commit 6cd01b4 and the fourth, whose top has the synchronous resets, with d9a521f. The commits of
+the RTL and scripts that built these netlists were not recorded. ``rail-off-sim`` has since passed on the
+final netlists of ``make signoff`` at 10e1509 and at c5fd8d5 (there 13,506 cycles, 4,180 requests
+accepted and answered) and of the top build at c9cd609 (``runs/lpc_top_signoff.rst``,
+``runs/lpc_top_ties_clocks.rst``).
 
 .. list-table::
    :header-rows: 1

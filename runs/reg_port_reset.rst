@@ -61,7 +61,7 @@ The four-state reset simulation (``make reset-sim`` in its RTL-only form) passes
    * - 89f7214
      - pass
      - fail: stale read data, second acknowledge
-   * - this change
+   * - 976c773 (this change)
      - pass (seeds 1 to 12 in ``make bench-seeds``)
      - pass
 
@@ -74,7 +74,8 @@ The four-state reset simulation (``make reset-sim`` in its RTL-only form) passes
 Not run
 -------
 
-* No top was synthesized from this RTL, so gate-level simulation, equivalence, the crossings check and the
-  netlist form of the reset simulation have not seen it. The crossing entry for the core reset into the
-  acknowledge synchronizer is removed from ``signoff/lpc_top.toml``.
+* No top had been synthesized from this RTL at 976c773, so gate-level simulation, equivalence, the
+  crossings check and the netlist form of the reset simulation had not seen it. The later builds in the
+  566.19 um outline synthesize it, but no record shows those checks run on one of them. The crossing
+  entry for the core reset into the acknowledge synchronizer is removed from ``signoff/lpc_top.toml``.
 * The skew was modelled on one load only, in a scratch copy, and no timing of the real clear was measured.

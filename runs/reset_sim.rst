@@ -43,9 +43,9 @@ Sequences
 Up to commit 89f7214 ``reg_ack`` was judged from the second falling ``reg_clk`` edge after the first core
 reset, because its acknowledge synchronizer was cleared only by ``rst_n``. Since the register port's
 synchronizers take their own domain's reset (``runs/reg_port_reset.rst``), ``reg_ack`` is judged from the
-release of the first ``reg_rst_n`` on. The RTL run after that change passed both orders, with
-``coh_req_ready`` rising 16 ``clk`` cycles after each release. The netlist was not run, since no top was
-synthesized from that RTL.
+release of the first ``reg_rst_n`` on. The RTL run at that change (976c773) passed both orders, with
+``coh_req_ready`` rising 16 ``clk`` cycles after each release. The netlist was not run, since no top had
+been synthesized from that RTL at 976c773, and no record shows a netlist run of it since.
 
 Results
 -------

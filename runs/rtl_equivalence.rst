@@ -2,8 +2,11 @@ Final netlist against the RTL
 =============================
 
 Sign-off's ``rtl`` check compares the final netlist with the RTL register by register. It pairs registers
-by name first and by behaviour after that. A sign-off run of the routed slice failed it while ``equiv``
-(final netlist against ``synth.v``) passed::
+by name first and by behaviour after that. A sign-off run of a routed slice synthesized before commit
+5bb7438 failed it while ``equiv`` (final netlist against ``synth.v``) passed. The commit of that build was
+not recorded. The first whole sign-off run of the slice (flow scripts of 6098474,
+``runs/lpc_slice_signoff.rst``) also failed ``rtl`` on this cause, with 738 differing registers against
+707 here::
 
     rtl fail
       note: 30 registers of the RTL have no partner: u_wb_queue.way_q[6][0], u_wb_queue.way_q[7][0], ...
@@ -68,6 +71,8 @@ keep their entry names with the stock script, so ``flow/lpc_top`` is unchanged.
 Results
 -------
 
+The runs below were made while the fix was developed, and were recorded with it in commit 5bb7438.
+
 .. list-table::
    :header-rows: 1
 
@@ -108,13 +113,15 @@ Open
 ----
 
 - The slice was taken only through detailed placement with the new ``synth.v``. ``rtl`` and ``equiv`` on the
-  routed slice wait for the next full run.
-- Sign-off cannot read the top's netlist at present. Several top stages create an instance and a net with
-  the same name (``channel_crossing_N``, ``clock_delay_N``, ``clock_feed_*``, ``clock_region_*``,
-  ``scan_hop_N``, 156 names at global route). Yosys then rejects the written Verilog
+  routed slice waited for the next full run. Both passed on the slice rebuilt with the flow of 3f1d847
+  (``runs/lpc_slice_signoff.rst``, second run), where ``rtl`` failed only on its stale pending row.
+- Sign-off could not read the top's netlist when these runs were made. Several top stages create an
+  instance and a net with the same name (``channel_crossing_N``, ``clock_delay_N``, ``clock_feed_*``,
+  ``clock_region_*``, ``scan_hop_N``, 156 names at global route). Yosys then rejects the written Verilog
   (``Cannot add cell `\channel_crossing_1' because a signal with the same name was already created``), and
   so does every check that reads it. The top results above were taken after those nets had been renamed in a
-  copy of the database.
+  copy of the database. Commit 5bb7438 gives the top's own nets names apart from the instance names, and
+  the top's first whole sign-off run passed ``equiv`` and ``rtl`` (``runs/lpc_top_signoff.rst``).
 - The check that the flow makes for arrays larger than ``SYNTH_MEMORY_MAX_BITS`` now sees no memories,
   because they are mapped before it runs. The slice's largest array is the pending table's ``ops_q``
   (704 bits).

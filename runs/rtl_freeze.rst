@@ -32,12 +32,15 @@ Die outline
 The outline follows from the slice's 53% starting utilization and the top floorplan (specification,
 section Floorplan):
 
-============  =========  ==========  ===========
-level         width um   height um   area um2
-============  =========  ==========  ===========
+=============  =========  ==========  ===========
+level          width um   height um   area um2
+=============  =========  ==========  ===========
 ``lpc_slice``  175.392    126.360     22,162.5
 ``lpc_top``    216.000    616.140     133,086.2
-============  =========  ==========  ===========
+=============  =========  ==========  ===========
 
 These figures are the floorplan stage's (``make slice-floorplan``, ``make top-floorplan``) at the freeze
-commit, and they stand in the sign-off configurations as goals on ``die_width_um`` and ``die_height_um``.
+commit, and they stood in the sign-off configurations as goals on ``die_width_um`` and ``die_height_um``.
+Since commit 0f44b44 the limits hold the freeze's area as a goal on ``die_area_um2`` (22,170 um2 and
+122,300 um2), and the configurations hold the re-shaped outline's width and height (178.47 x 124.2 um and
+216 x 566.19 um, ``runs/lpc_outline.rst``).

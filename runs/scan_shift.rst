@@ -44,8 +44,10 @@ Results
 -------
 
 The final netlists did not exist yet, so the runs used netlists written from the latest databases: the
-top after its clock tree, with its chains stitched, and the slice after global routing. All three runs
-passed. Every chain repeated its pattern after exactly its length, and ``rail_off_req`` never rose::
+top after its clock tree, with its chains stitched, and the slice after global routing. These runs were
+recorded with commit 6cd01b4. The commits of the RTL and scripts that built the netlists were not
+recorded. All three runs passed. Every chain repeated its pattern after exactly its length, and
+``rail_off_req`` never rose::
 
     SCAN chain  0 length   911 bits  1004 pass
     SCAN chain 23 length   912 bits  1003 pass
@@ -54,4 +56,7 @@ passed. Every chain repeated its pattern after exactly its length, and ``rail_of
     SCAN 29 chains, 1915 clocks, 0 failed, rail_off_req seen high 0 times
     SCAN PASS
 
-The run on the final netlists of both levels is still to be made.
+The run on the final netlists of both levels was made later, in ``make signoff`` at 10e1509: 29 chains,
+lengths 49 to 1,403, 1,915, 1,915 and 1,467 clocks for the ones, random and four-state runs, 0 failed.
+It passed again at c5fd8d5 and on the top build at c9cd609 (``runs/lpc_top_signoff.rst``,
+``runs/lpc_top_ties_clocks.rst``).
