@@ -209,3 +209,71 @@ the supply straps (M3 0.036 um pitch, 333 tracks; M5 0.048 um, about 240; M7 0.0
 So about three quarters of each layer's tracks are used at these cuts, and the detours come from where
 the nets must change layer (the regfiles' pins, the gaps between the slices and the column's ends), which
 this count does not show. Finding those places is the next step.
+
+Fourth clone: from an empty build folder again (258678b and 489a0c9)
+--------------------------------------------------------------------
+
+The build folder of the third clone was lost with its machine, so ``make signoff`` started again in a new
+clean clone at 258678b with an empty build folder, on a machine of the same size (15 cores, 47 GB). The
+commit 489a0c9 (M3 closed with M2 for 0.1 um beside each slice's west and east edge) was pulled into the
+clone while the slice's detailed route ran, before any top stage had started, so every stage of both
+levels ran on the flow files of 489a0c9. This machine ran the same stages about 17% slower than the last
+one (the slice's detailed route 6,068 s against 5,186 s).
+
+``build/signoff/summary.txt`` when this was written::
+
+    top-synth        PASS     41 s
+    slice-layout     PASS   7925 s
+    slice-signoff    PASS   1431 s  SIGNOFF PASS
+
+The slice (12 threads): synthesis 75 s, floorplan 14 s, grid 12 s, scan 14 s, placement 244 s, detailed
+placement 59 s, stitching 44 s, tree 543 s, global route 387 s, detailed route 6,068 s, ECO 110 s
+(nothing to mend), fill 89 s, final 114 s, GDS 10 s, views 52, 46 and 40 s. Its sign-off run ended
+SIGNOFF PASS with 27 checks passed and every figure equal to the third clone's (setup +20.0 ps at SS,
+hold +4.0 ps at TT, 39.957 mW), and ``--record`` left ``runs/signoff.csv`` unchanged. The detailed route
+spends most of its time in its first passes, on about four of its twelve threads (the tool's cpu time
+against its elapsed time)::
+
+    pass 0: 14,295 violations, 26 min (cpu 1 h 43 min)
+    pass 1:  1,919 violations, 33 min (cpu 2 h 9 min)
+    pass 2:  1,267;  then 43, 2, 2, 0
+
+The top's stages to fill: floorplan 21 s, grid 26 s, scan 14 s, placement 209 s, detailed placement
+77 s, stitching 30 s, tree 118 s, global route 1,136 s, detailed route 3,805 s, fill 68 s. Up to the tree
+every figure equals the third clone's, and from the global route on they differ, since the M3 strips
+change the router's capacity beside the slices::
+
+    STAGE 4_cts        setup WNS -20.3 ps,  hold WNS 8.0 ps,   0 slew
+    STAGE 5_grt_routed setup WNS -11.1 ps,  hold WNS 5.4 ps,   189 slew (global-route estimate)
+    STAGE 5_grt        setup WNS 30.5 ps,   hold WNS 10.2 ps,  140 slew (global-route estimate)
+    LINK 1152 runs, 0 leave the slice column, 0 over a slice not on M7 alone; worst slew 174.9 ps
+    STAGE 5_route      setup WNS -92.7 ps TNS -3,021.7 ps, hold WNS -21.4 ps, 283 slew (extracted)
+
+The detailed route ended with no violation for the first time at the top: 45,829 after pass 0, 5,684,
+3,308, 441, 187 and 21 after pass 5, 20 for most of the later passes and 0 after the last (pass 20). The
+M4 spacing markers of the third clone's route (VIA34s on the first free M3 track beside a slice) are
+gone. The route lost 123 ps of setup against the end of global route (+30.5 to -92.7 ps), against
+158 ps in the third clone.
+
+Slew at global route: the column beside the regfiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 140 slew violations at the end of global route were read on a copy of ``5_grt.odb`` with the stage's
+estimate: 81 nets, all in the column beside the regfiles and running north and south (x = 178 to 215 um, y = 188 to
+386 um; the regfiles stand at x = 202.446 to 210.806 um, y = 213.84 to 357.6 um), with 65 to 125 um
+between their pins and 2.3 to 5.8 times that length of guide. The worst::
+
+    net4954                                slew 724.8 ps  pins 107.3 um apart  guides 508.4 um  BUFx12f
+    g_slice_edge[1].u_iso_wb_data.out[61]  slew 713.5 ps  pins 100.0 um apart  guides 392.2 um  AND2x2
+    net4973                                slew 684.3 ps  pins 108.5 um apart  guides 490.8 um  BUFx16f
+
+``net4954`` has 130 um of its guides on M7 over a slice, and reaches it through the channel between
+the slices on M4 and M6, as the third clone's routed nets did. The detour is thus made by the global
+router, not by the detailed router, and the repair at global route does not hold against it: repair
+found 184 slew violations and put in 586 buffers, and the incremental routes after it led the new nets
+round again. Counting the vertical guides that cross five cuts of the column (y = 240 to 340 um, in the
+global router's 0.567 um cells) shows the column's M3 and M5 with 5 to 20 guides a cell and M7 with 7 to
+9 (its share after the 0.55 held back there), while M5 over the regfiles carries only 1 to 5 guides a cell
+though the regfiles block M1 to M4 alone. The global router's own capacity map could not be read in a
+batch session (``gui::dump_heatmap Routing`` reports no data there), so why M5 over the regfiles stays
+nearly empty is not known yet. No fix has been tried.

@@ -339,6 +339,26 @@ before routing. Area is the placed instance area, macros included.
      - 16 router violations (M4 spacing at the slices' edges); 17 slew violations
      - not read
      - `make_signoff <make_signoff.rst>`__
+   * - lpc_slice in make signoff (fourth clone, empty build folder, 12 threads); sign-off with --record
+     - 489a0c9 (clone of 258678b; no slice file changed since 9776bec)
+     - GDS and views, sign-off
+     - +20.0 (sign-off, SS)
+     - 0
+     - +4.0 ps (sign-off, TT)
+     - 0
+     - 0 (sign-off deck), 0 router violations; SIGNOFF PASS
+     - 5,718.4 of cells without the SRAMs (sign-off's cell_area_um2)
+     - `make_signoff <make_signoff.rst>`__
+   * - lpc_top in make signoff (fourth clone), M2 and M3 closed beside the slices, route to pass 20
+     - 489a0c9
+     - fill (before ECO)
+     - -92.7 (extracted); +30.5 (global route)
+     - -3,021.7 (extracted)
+     - -21.4 ps (extracted)
+     - 0
+     - 0 router violations; 283 slew violations (140 at global route)
+     - not read
+     - `make_signoff <make_signoff.rst>`__
 
 Bench
 -----
