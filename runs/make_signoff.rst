@@ -273,7 +273,20 @@ router, not by the detailed router, and the repair at global route does not hold
 found 184 slew violations and put in 586 buffers, and the incremental routes after it led the new nets
 round again. Counting the vertical guides that cross five cuts of the column (y = 240 to 340 um, in the
 global router's 0.567 um cells) shows the column's M3 and M5 with 5 to 20 guides a cell and M7 with 7 to
-9 (its share after the 0.55 held back there), while M5 over the regfiles carries only 1 to 5 guides a cell
-though the regfiles block M1 to M4 alone. The global router's own capacity map could not be read in a
-batch session (``gui::dump_heatmap Routing`` reports no data there), so why M5 over the regfiles stays
-nearly empty is not known yet. No fix has been tried.
+9 (its share after the 0.55 held back there), while M5 over the regfiles carries only 1 to 5 guides a cell.
+The global router's own map of the same route was read with ``gui::dump_heatmap Routing`` in OpenROAD's
+GUI under Xvfb (a batch session reports no data for it), after a global route of ``5_grt.odb`` with the
+stage's layers and adjustments. Its congestion (usage, blockages included, against capacity) beside
+``u_slice2`` and the regfiles (y = 290 to 340 um), mean of the 0.567 um cells::
+
+    layer  over the slice  column   over the regfiles  east of the regfiles
+    M3     100%            91%      95%                87%
+    M5     100%            88%      90%                74%
+    M7     62%             75%      73%                73%
+
+So the column is nearly full on M3 and M5 in the router's own count, and M7 over the slices is the
+emptiest vertical layer near it. Over the regfiles M5 reads 90% although it carries only 1 to 5 guides a
+cell and the regfile grid's M5 straps cover about a fifth of it (a VDD and VSS pair of 0.12 um every
+1.536 um), so the router counts most of that M5 as blocked; why is not known yet. A net between two pins in the column is therefore cheapest over the slice on
+M7, through the channels, although that is three to five times its length. Relieving it needs vertical
+room beside the regfiles or fewer nets through there; no fix has been tried.
