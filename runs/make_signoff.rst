@@ -255,6 +255,16 @@ M4 spacing markers of the third clone's route (VIA34s on the first free M3 track
 gone. The route lost 123 ps of setup against the end of global route (+30.5 to -92.7 ps), against
 158 ps in the third clone.
 
+The ECO's first round (5,309 s)::
+
+    ECO round 1: 61 nets over the slew or capacitance limit after repair keep their new guides
+    ECO round 1: 495 cells changed, 971 nets with changed pins, 39037 nets to route again
+    STAGE 6_eco_round1 setup WNS -39.9 ps TNS -173.8 ps, hold WNS 6.0 ps, 17 slew
+
+Its detailed route also ended with no violation (57,019 after pass 0, 41 after pass 10, 0 after the
+last). The round wrote its key, and the second round had started when this was written; the top's
+views, GDS, sign-off run, the own scripts, the IR maps and flat timing had not run.
+
 Slew at global route: the column beside the regfiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -287,6 +297,24 @@ stage's layers and adjustments. Its congestion (usage, blockages included, again
 So the column is nearly full on M3 and M5 in the router's own count, and M7 over the slices is the
 emptiest vertical layer near it. Over the regfiles M5 reads 90% although it carries only 1 to 5 guides a
 cell and the regfile grid's M5 straps cover about a fifth of it (a VDD and VSS pair of 0.12 um every
-1.536 um), so the router counts most of that M5 as blocked; why is not known yet. A net between two pins in the column is therefore cheapest over the slice on
+1.536 um), so the router counts most of that M5 as blocked. The straps are not the cause: with the 68 M5
+strap shapes over the regfiles taken out of a copy of the database, the same global route read 88%
+there. The router thus largely closes M5 over the regfiles, whose obstructions reach M4, as it partly closes M7 over the
+slices, whose obstructions reach M6 (``flow/lpc_top/setup.tcl`` gives M7 twice its tracks for that
+reason). A region adjustment cannot give the capacity back, since the tool takes only positive ones
+(STA-0572 on -4.0). Two trial global routes of the same copy, each from the stage's layers and
+adjustments, were compared on the 1,419 nets whose pins lie in the column (x from 185 um, y = 180 to
+390 um, at least 40 um apart)::
+
+    global route                         nets over twice   extra guide   M7 guide over
+                                         their spread                    the slices
+    stage's settings                     225               35,465 um     22,279 um
+    M5 at twice its tracks everywhere    35                2,931 um      378 um
+
+Doubling M5 everywhere also overstates it in the column (88% there becomes 64%), so it is no fix as it
+stands. The same with the M7 regions outside the slices and regfiles applied to M5 (0.55 held back, so
+that only the regfiles keep the doubled M5) had not finished its global route after 30 minutes and was
+stopped, as the M7 regions once hung when they reached the slices' edges. Giving the router M5 over the
+regfiles alone is the next step, to be judged at global route. A net between two pins in the column is therefore cheapest over the slice on
 M7, through the channels, although that is three to five times its length. Relieving it needs vertical
 room beside the regfiles or fewer nets through there; no fix has been tried.

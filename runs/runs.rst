@@ -359,6 +359,16 @@ before routing. Area is the placed instance area, macros included.
      - 0 router violations; 283 slew violations (140 at global route)
      - not read
      - `make_signoff <make_signoff.rst>`__
+   * - the same run, first ECO round; the second running when recorded
+     - 489a0c9
+     - ECO, round 1
+     - -39.9 (extracted)
+     - -173.8 (extracted)
+     - +6.0 ps (extracted)
+     - 0
+     - 0 router violations; 17 slew violations
+     - not read
+     - `make_signoff <make_signoff.rst>`__
 
 Bench
 -----

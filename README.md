@@ -30,8 +30,9 @@ and power figure is an estimate. The runs:
 
 - **make signoff at 489a0c9**: the fourth `make signoff` from a clean clone with an empty build folder
   (`runs/make_signoff.rst`, fourth clone). Its slice signed off (SIGNOFF PASS) with every figure equal to
-  the third clone's. Its top routed with no violation and was in its ECO when this was written; no sign-off
-  run has read it.
+  the third clone's. Its top routed with no violation, its ECO's first round kept that and reached setup -39.9 ps,
+  hold +6.0 ps and 17 slew pins on the flow's extraction, and the second round was running when this was
+  written; no sign-off run has read it.
 - **make signoff at 9776bec**: the third clone, the first in the present outline. Its slice signed off with
   the same figures; its build folder was lost with its machine after the top's first ECO round.
 - **make signoff at 10e1509 and c5fd8d5**: the first two clones, in the earlier outline (216 x 616.14 um),
@@ -67,12 +68,12 @@ not signed off.
 | slice static IR, VDD and VSS | at most 0.6% | VDD 0.176%, VSS 0.193% | make signoff at 489a0c9 and 9776bec, slice run |
 | slice power at TT, workload | | 39.96 mW (estimate) | make signoff at 489a0c9 and 9776bec, slice run |
 | slice final netlist against the RTL (`rtl`, `equiv`) | pass | pass | make signoff at 489a0c9 and 9776bec, slice run |
-| top detailed route | 0 violations | make signoff at 489a0c9: 0 after the route stage (M2 and M3 closed beside the slices); make signoff at 9776bec: 6 after the route stage and 16 after the ECO's first round, all M4 spacing at the slices' edges (VIA34s on the first free M3 track); development build at 86478a6: 1 and 15 (M2 spacing at the slices' east edge; M5 to M7 over `u_axi.u_wb_hi`); old outline: route stage 93, ECO 91 | make signoff at 489a0c9 and 9776bec (`runs/make_signoff.rst`); development build at 86478a6 (`runs/lpc_top_eco_convergence.rst`); old: top run |
-| top setup slack, func, SS / TT / FF | at least 0 | new outline, sign-off's timing run on the ECO's first round: +12.6 / +120.0 / +177.2 ps (the flow's extraction read -3.6 ps at the port `axi_wvalid`; -104.3 ps before the ECO, +28.5 ps at global route). Old outline: -222.7 / +117.4 / +241.0 ps | new outline: development build at 86478a6, `signoff run --only timing`; old: top run |
+| top detailed route | 0 violations | make signoff at 489a0c9: 0 after the route stage and 0 after the ECO's first round (M2 and M3 closed beside the slices); make signoff at 9776bec: 6 after the route stage and 16 after the ECO's first round, all M4 spacing at the slices' edges (VIA34s on the first free M3 track); development build at 86478a6: 1 and 15 (M2 spacing at the slices' east edge; M5 to M7 over `u_axi.u_wb_hi`); old outline: route stage 93, ECO 91 | make signoff at 489a0c9 and 9776bec (`runs/make_signoff.rst`); development build at 86478a6 (`runs/lpc_top_eco_convergence.rst`); old: top run |
+| top setup slack, func, SS / TT / FF | at least 0 | make signoff at 489a0c9, flow's extraction at SS: -39.9 ps after the ECO's first round (-92.7 ps after the route stage, +30.5 ps at global route). New outline, sign-off's timing run on the ECO's first round: +12.6 / +120.0 / +177.2 ps (the flow's extraction read -3.6 ps at the port `axi_wvalid`; -104.3 ps before the ECO, +28.5 ps at global route). Old outline: -222.7 / +117.4 / +241.0 ps | make signoff at 489a0c9; new outline: development build at 86478a6, `signoff run --only timing`; old: top run |
 | top setup slack, shift, SS / TT / FF | at least 0 | +1,050.8 / +1,079.5 / +1,095.7 ps | top run |
-| top hold slack, func and shift, SS / TT / FF | at least 0 | new outline: +30.1 / +17.5 / +7.8 ps (-19.6 ps at FF on the flow's extraction before the ECO). Old outline: +30.4 / +16.2 / +2.6 ps | new outline: development build at 86478a6, `signoff run --only timing`; old: top run |
+| top hold slack, func and shift, SS / TT / FF | at least 0 | make signoff at 489a0c9, flow's extraction at FF: +6.0 ps after the ECO's first round (-21.4 ps after the route stage). New outline: +30.1 / +17.5 / +7.8 ps (-19.6 ps at FF on the flow's extraction before the ECO). Old outline: +30.4 / +16.2 / +2.6 ps | make signoff at 489a0c9; new outline: development build at 86478a6, `signoff run --only timing`; old: top run |
 | top clocks: latency (clk, SS), skew, port skew, clock slew (TT) | as the limits | port skew 45.7 ps (SS), clock slew 29.5 ps (TT); every clock item passes | top run |
-| top slew and capacitance | Liberty and SDC limits | make signoff at 489a0c9: 283 pins after the route stage on the flow's extraction (140 at global route, all on nets in the column beside the regfiles). Make signoff at 9776bec: 17 pins after the ECO's first round on the flow's extraction (272 before it). New outline, development build: 20 pins over 320 ps at SS (18 at TT and FF), worst 613.2 ps at `place3945/A`, after the ECO's first round (317 before it); capacitance passes. Old outline: 230 pins at SS, worst 824.6 ps | make signoff at 489a0c9 and 9776bec; new outline: development build at 86478a6, `signoff run --only timing`; old: top run |
+| top slew and capacitance | Liberty and SDC limits | make signoff at 489a0c9: 17 pins after the ECO's first round on the flow's extraction (283 after the route stage, 140 at global route, on nets in the column beside the regfiles). Make signoff at 9776bec: 17 pins after the ECO's first round on the flow's extraction (272 before it). New outline, development build: 20 pins over 320 ps at SS (18 at TT and FF), worst 613.2 ps at `place3945/A`, after the ECO's first round (317 before it); capacitance passes. Old outline: 230 pins at SS, worst 824.6 ps | make signoff at 489a0c9 and 9776bec; new outline: development build at 86478a6, `signoff run --only timing`; old: top run |
 | top LVS | clean | 5 shorts: four on M7 at the slices' east edge, one to VDD on M3 at (189.6, 184.1 um) | top run (old outline; not yet run in the new one) |
 | top DRC (deck on 273 of 1,364 windows) | clean | 8: M7.S.1 at the slices' east edge | top run (old outline; not yet run in the new one) |
 | top static IR, VDD / VSS / VDD_PC | at most 1.8% | new outline: 1.497% / 1.721% / 1.589% (pass). Old outline: 2.40% / pass / 2.12% (nine feed points a bump); with the slices' own drop added, VSS 2.20%, VDD_PC 2.85% | new outline: development build at 86478a6, `signoff run --only ir` with the slice's run beside it (`runs/lpc_top_eco_convergence.rst`); old: top run and `ir-maps` |
@@ -105,7 +106,7 @@ SIGNOFF OPEN on its VDD drop there, and the top's SIGNOFF OPEN once its pending 
 (981c22c). In the present outline it ran at 9776bec (third clone) and at 489a0c9 (fourth clone,
 from an empty build folder after the third clone's folder was lost with its machine). Both signed the slice
 off (SIGNOFF PASS, equal figures). Neither has reached the top's sign-off run: the third stopped after the
-top's first ECO round, and the fourth was in the top's ECO when this was written. The top is not signed off.
+top's first ECO round, and the fourth was in the top's second ECO round when this was written. The top is not signed off.
 
 Closed:
 - the specification, interface and review table (item 10, the link slew, stays open with the top's slew);
@@ -135,20 +136,23 @@ Closed:
   both waiting for a signed-off top for their final figures.
 
 Open (each measured miss of a sign-off run is a row of `signoff/pending`):
-- `make signoff` at 489a0c9 must finish: the top's ECO rounds, views, GDS and sign-off run, the own
-  scripts, the IR maps and flat timing. It takes longer than a working session on this machine (slice
+- `make signoff` at 489a0c9 must finish: the top's ECO rounds 2 and 3, views, GDS and sign-off run, the
+  own scripts, the IR maps and flat timing. It takes longer than a working session on this machine (slice
   layout 2.2 hours, its sign-off run 24 minutes beside the top, the top to fill 1.5 hours, each ECO round
   about 1.5 hours and up to three, the top's sign-off run and own scripts about an hour). It goes on by the
   stages' stamps and the ECO's round keys only where its build folder survives.
-- Top slew: 140 pins at the end of global route and 283 after the route stage (make signoff at 489a0c9,
-  flow's extraction), on 81 nets in the column between the slices and the regfiles whose global routes
-  run 2.3 to 5.8 times their pins' spread, up over the slices on M7 and back through the channels. M5 over
-  the regfiles carries few of them; why is not known yet. The ECO's first round took the third clone
-  from 272 to 17 pins. No fix of the cause has been tried (`runs/make_signoff.rst`).
-- Top setup and hold before the ECO: -92.7 ps and -21.4 ps after the route stage, +30.5 ps at global
-  route (make signoff at 489a0c9). The route loses 123 ps against global route, about the 120 ps margin
-  that placement and global route repair to. Sign-off's timing run read +12.6 ps at SS after one ECO
-  round on the build at 86478a6; none has read a `make signoff` top in this outline.
+- Top slew: 140 pins at the end of global route, 283 after the route stage and 17 after the ECO's first
+  round (make signoff at 489a0c9, flow's extraction), on 81 nets in the column between the slices and the
+  regfiles whose global routes run 2.3 to 5.8 times their pins' spread, up over the slices on M7 and back
+  through the channels. The global router counts M3 and M5 in the column about 90% full and closes most of
+  M5 over the regfiles, whose obstructions reach M4 only; a trial global route with M5 doubled took the
+  column's detoured nets from 225 to 35, and M5 over the regfiles alone has not yet been tried
+  (`runs/make_signoff.rst`).
+- Top setup: -39.9 ps after the ECO's first round, -92.7 ps after the route stage and +30.5 ps at global
+  route (make signoff at 489a0c9, flow's extraction; hold +6.0 ps after the round). The route loses 123 ps
+  against global route, about the 120 ps margin that placement and global route repair to. Sign-off's
+  timing run read +12.6 ps at SS after one ECO round on the build at 86478a6; none has read a
+  `make signoff` top in this outline.
 - Top DRC and LVS have not run in the present outline (5 LVS shorts and 8 M7.S.1 markers at the slices'
   east edge in the top run at c9cd609, whose causes the floorplan changes above address).
 - Flat IR at 1.25 times the peak power: VDD_PC 3.568% against 3% in the top run at c9cd609 (VDD 2.996%,
