@@ -329,7 +329,7 @@ before routing. Area is the placed instance area, macros included.
      - 6 router violations (M4 spacing at the slices' edges); 272 slew violations
      - not read
      - `make_signoff <make_signoff.rst>`__
-   * - the same run, first ECO round; the second running when recorded
+   * - the same run, first ECO round
      - 9776bec
      - ECO, round 1
      - -26.1 (extracted)
@@ -359,7 +359,7 @@ before routing. Area is the placed instance area, macros included.
      - 0 router violations; 283 slew violations (140 at global route)
      - not read
      - `make_signoff <make_signoff.rst>`__
-   * - the same run, first ECO round; the second running when recorded
+   * - the same run, first ECO round
      - 489a0c9
      - ECO, round 1
      - -39.9 (extracted)
@@ -369,6 +369,26 @@ before routing. Area is the placed instance area, macros included.
      - 0 router violations; 17 slew violations
      - not read
      - `make_signoff <make_signoff.rst>`__
+   * - lpc_top, global-route trial on 4_cts.odb of make signoff at 489a0c9, M7 at 1.5 times over the slices (2 threads)
+     - 489a0c9 with one setting changed (not committed)
+     - global route
+     - +8.4 (global route)
+     - not read
+     - not read
+     - 0
+     - not run; 87 slew violations at global route (140 with the stage's settings); 9 link runs leave the slice column
+     - not read
+     - `lpc_top_column_room <lpc_top_column_room.rst>`__
+   * - lpc_top, global-route trials as above, M5 doubled and held back by regions (two region sets)
+     - 489a0c9 with settings changed (not committed)
+     - global route, stopped after 40 minutes in its congestion rounds
+     - not reached
+     - not reached
+     - not read
+     - 5,561 after 20 rounds (diagnostic)
+     - not run
+     - not read
+     - `lpc_top_column_room <lpc_top_column_room.rst>`__
 
 Bench
 -----
