@@ -5,8 +5,9 @@ The top's slew misses at global route (140 pins on 81 nets in ``make signoff`` a
 the column between the slices' east edge (x = 190.458 um) and the regfiles (x = 202.446 to 210.806 um,
 y = 213.84 to 357.6 um). Their guides run 2.3 to 5.8 times their pins' spread, west through a channel
 between slices, north or south on M7 over a slice and back through another channel
-(`make_signoff <make_signoff.rst>`__, fourth clone). We measured the room in that column and tried three
-router settings, all at global route on a copy of ``4_cts.odb`` from that run. No detailed route was run,
+(`make_signoff <make_signoff.rst>`__, fourth clone). We measured the room in that column, tried three
+router settings on a copy of that run's ``4_cts.odb``, and moved the regfiles east in a floorplan trial,
+each judged at global route. No detailed route was run,
 so every figure below is the global router's and the flow's parasitic estimate.
 
 Method
@@ -80,15 +81,39 @@ the regfiles                   min
   regions are used.
 
 None of the three goes into the flow. Each is a recorded attempt at the top's slew, beside c9cd609,
-86478a6, 9776bec and 489a0c9.
+86478a6, 9776bec and 489a0c9, as is the floorplan trial below.
 
-Next step
----------
+Regfiles at the die's east edge
+-------------------------------
 
-The lasting fix is the floorplan. At about 60 vertical tracks per micrometre, 807 to 935 crossings need
-13.5 to 15.6 um of column, or 17 to 20 um at 80% fill, against 12 um today. This is arithmetic from the
-counts, not a run. Moving the regfiles to the die's east edge widens the column by 5.2 um. It needs the
-die-edge pins and the regfiles' grid moved with them, and a full rebuild of the top.
+At about 60 vertical tracks per micrometre, 807 to 935 crossings need 13.5 to 15.6 um of column, or 17 to
+20 um at 80% fill, against 12 um (arithmetic from the counts). We therefore moved the regfile stack east
+to x = 205.2 um (on the 2.16 um macro grid, 2.17 um inside the core's edge, the same y), which widens the
+column from 11.988 to 14.742 um, and rebuilt the top from its floorplan to global route at three threads
+on the synthesized netlist and slice views of ``make signoff`` at 489a0c9. The east strip's M7 VDD strap
+had to move east of the regfiles' halo, and the floorplan check's 12 um limit on the gap beside the slices
+had to be raised for the wider column. Nothing of this was committed.
+
+====================================  ===============  ===============
+figure                                489a0c9          regfiles east
+====================================  ===============  ===============
+setup after the tree                  -20.3 ps         -22.1 ps
+first route: overflow, wire length    0, 769,921 um    0, 777,201 um
+slew after the first route            189              178
+detoured column nets, first route     172              201
+end of the stage: setup, hold         +30.5, +10.2 ps  +33.8, +10.0 ps
+end of the stage: slew pins (nets)    140 (81)         168 (97)
+LINK and GUIDES                       clean            clean
+====================================  ===============  ===============
+
+The die's width is fixed, so the move only shifts tracks from the strip east of the regfiles into the
+column, and the router's free room across the column, the regfiles and the east strip stays at about
+1,080 to 1,160 tracks a cut. The nets still go round over the slices, and the stage ends with more slew
+pins than before. One placement of each floorplan was compared, so differences of this size may be
+placement noise, but nothing points to a gain. It is not taken.
+
+What is left is fewer crossings (less logic with pins in the column, or a wider die) or more vertical
+room beside the regfiles than the router now sees. Neither has been tried.
 
 Not checked: detailed route, extraction, hold and the clock tree for any trial; the router's cause for
 the M5 stall.

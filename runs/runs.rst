@@ -379,6 +379,16 @@ before routing. Area is the placed instance area, macros included.
      - not run; 87 slew violations at global route (140 with the stage's settings); 9 link runs leave the slice column
      - not read
      - `lpc_top_column_room <lpc_top_column_room.rst>`__
+   * - lpc_top, floorplan trial: regfiles at the die's east edge (column 14.742 um), floorplan to global route on the netlist and slice views of make signoff at 489a0c9 (3 threads)
+     - 489a0c9 with the floorplan changed (not committed)
+     - global route
+     - +33.8 (global route)
+     - 0
+     - +10.0 ps (global route)
+     - 0
+     - not run; 168 slew violations at global route (140 in make signoff)
+     - not read
+     - `lpc_top_column_room <lpc_top_column_room.rst>`__
    * - lpc_top, global-route trials as above, M5 doubled and held back by regions (two region sets)
      - 489a0c9 with settings changed (not committed)
      - global route, stopped after 40 minutes in its congestion rounds
