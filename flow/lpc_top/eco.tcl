@@ -27,6 +27,17 @@ if {![info exists ::env(ECO_ROUND)]} {
     }
   }
 
+  # A round is taken only if its detailed route left no violation. In make signoff at 489a0c9 the third
+  # round gained 7.7 ps of setup and left 6 router violations, one of them a short, where the second had
+  # none, and the ECO took the third.
+  proc route_violations {report} {
+    if {![file exists $report]} { error "no router report $report" }
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+  }
+
   # KEPT ROUNDS
   # A make signoff can end between rounds (a working session ends), and make then starts this stage
   # again. A round that ended and was checked writes a key: the stage's stamp (the hash of every input of
@@ -42,7 +53,7 @@ if {![info exists ::env(ECO_ROUND)]} {
   }
   proc round_files {build round} {
     list $build/6_eco_round$round.odb $build/6_eco_round$round.spef $build/reports/6_eco_round$round.figures \
-      $build/logs/6_eco_round$round.log
+      $build/reports/6_eco_round$round.drc.rpt $build/logs/6_eco_round$round.log
   }
   proc kept {build stamp round} {
     set key_file $build/6_eco_round$round.key
@@ -60,6 +71,12 @@ if {![info exists ::env(ECO_ROUND)]} {
     set start [clock seconds]
     if {[kept $build $stamp $round]} {
       puts "ECO round $round: kept from an earlier start of this stage with the same inputs ($build/6_eco_round$round.key)"
+      # The stage's log must show the kept round's figures as well (make greps its STAGE lines).
+      set channel [open $log]
+      foreach line [split [read $channel] \n] {
+        if {[string match {STAGE *} $line]} { puts $line }
+      }
+      close $channel
       set failed 0
     } else {
       foreach key [glob -nocomplain $build/6_eco_round*.key] {
@@ -94,8 +111,13 @@ if {![info exists ::env(ECO_ROUND)]} {
     set after [dict get $result after]
     puts "ECO round $round: [describe $before] before, [describe $after] after, [expr {[clock seconds] - $start}] s"
     set gained [gains $before $after]
-    if {$gained} { set best [list $build/6_eco_round$round.odb $build/6_eco_round$round.spef $after] }
-    if {[clean $after]} {
+    set violations [route_violations $build/reports/6_eco_round$round.drc.rpt]
+    if {$violations} {
+      puts "ECO round $round: its route left $violations violations, so it is not taken"
+    } elseif {$gained} {
+      set best [list $build/6_eco_round$round.odb $build/6_eco_round$round.spef $after]
+    }
+    if {[clean $after] && !$violations} {
       puts "ECO round $round: the sign-off figures hold"
       break
     }

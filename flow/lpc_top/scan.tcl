@@ -7,13 +7,16 @@ set db [ord::get_db]
 # Every flop without a reset becomes its scan twin of the same drive and threshold voltage, with the
 # enable on scan_en. The scan input loops back to the flop's own output until the chains are stitched,
 # which keeps each flop's function and adds no net. Flops with an asynchronous reset have no scan twin
-# and are kept.
+# and are kept. Synchronizer stages stay plain flops too, since stitching leaves them out of every chain:
+# the request synchronizer of the register port lost its reset in 976c773, became two scan flops in no
+# chain, and the scan shift check failed on them in make signoff at 489a0c9.
 set scan_en [[$block findBTerm scan_en] getNet]
 set replaced 0
 set kept {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]
+      || [regexp {(^|\.)u_\w+_sync\.} [$inst getName]]} {
     if {[string match DFF* $master_name]} { dict incr kept $master_name }
     continue
   }
