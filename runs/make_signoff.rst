@@ -217,7 +217,8 @@ The build folder of the third clone was lost with its machine, so ``make signoff
 clean clone at 258678b with an empty build folder, on a machine of the same size (15 cores, 47 GB). The
 commit 489a0c9 (M3 closed with M2 for 0.1 um beside each slice's west and east edge) was pulled into the
 clone while the slice's detailed route ran, before any top stage had started, so every stage of both
-levels ran on the flow files of 489a0c9. This machine ran the same stages about 17% slower than the last
+levels ran on the flow files of 489a0c9. Later pulls, up to af874f0, brought records only, so the clone
+stood at af874f0 when its last steps ran, and release 1.0 names that commit. This machine ran the same stages about 17% slower than the last
 one (the slice's detailed route 6,068 s against 5,186 s).
 
 ``build/signoff/summary.txt`` when this was written::
@@ -262,8 +263,94 @@ The ECO's first round (5,309 s)::
     STAGE 6_eco_round1 setup WNS -39.9 ps TNS -173.8 ps, hold WNS 6.0 ps, 17 slew
 
 Its detailed route also ended with no violation (57,019 after pass 0, 41 after pass 10, 0 after the
-last). The round wrote its key, and the second round had started when this was written; the top's
-views, GDS, sign-off run, the own scripts, the IR maps and flat timing had not run.
+last). The round wrote its key.
+
+The session ended in the second round. In the next session the build folder was still there, and
+``make signoff`` was started again in the same clone: the slice's steps were kept by their stamps (its
+sign-off run ran again and passed with the same figures), round 1 was kept by its key, and rounds 2 and 3
+ran::
+
+    ECO round 2: 91 cells changed, 180 nets with changed pins, 39434 nets to route again
+    STAGE 6_eco_round2 setup WNS -38.3 ps TNS -86.2 ps, hold WNS 9.1 ps TNS 0.0 ps, 2 slew and 0 capacitance violations
+    ECO round 3: 21 cells changed, 49 nets with changed pins, 39509 nets to route again
+    STAGE 6_eco_round3 setup WNS -30.6 ps TNS -30.6 ps, hold WNS 8.8 ps TNS 0.0 ps, 2 slew and 0 capacitance violations
+    ECO stops after 3 rounds with misses left
+    ECO final: 6_eco_round3.odb, setup -30.6 ps, hold 8.8 ps, 2 slew and 0 capacitance violations
+
+Round 2 (5,911 s) routed with no violation. Round 3 (5,524 s) ended its detailed route with 6, all beside
+the regfile ``u_axi.u_wb_hi`` (x = 194 to 212 um, y = 296 to 344 um): two M4 spacing markers at the
+regfile's pins, three M3 spacing markers to ``VDD`` and one M6 short between
+``g_slice_edge[0].u_iso_wb_data.out[2]`` and ``u_axi.u_wb_hi.rdata[5]``. The ECO judged its rounds on
+timing alone and took round 3 as the final database. The own scripts then started on it beside the top's
+sign-off run, and ``scan-sim`` failed at once (below).
+
+Since the short would fail LVS, ``make signoff`` was stopped four minutes into the top's sign-off run and
+started again with ``ECO_ROUNDS=2``, the ECO's cap for a development build, so that the ECO kept rounds 1
+and 2 by their keys and took round 2. The ECO stage then failed although it had written ``final.odb``,
+because make looks for the stage's STAGE lines in its log and a kept round printed none. Since
+``final.odb`` was newer than the stage's stamp, the next ``make signoff`` (again with ``ECO_ROUNDS=2``)
+went on from the views. Both faults are fixed in the flow since 2365a64: the ECO takes no round whose
+detailed route left a violation, and a kept round prints its STAGE line. On this run's own round files,
+the fixed ECO takes round 2 (``ECO round 3: its route left 6 violations, so it is not taken``), as
+``ECO_ROUNDS=2`` did.
+
+``scan-sim`` failed on the round-3 netlist before any shift::
+
+    scan-sim: FAIL 2 scan flops of the top netlist are in no chain, first u_reg_port.u_req_sync.meta$_DFF_P_
+
+Since 976c773 the register port's request synchronizer takes no reset, so its two flops were mapped
+to plain flops, which the top's scan stage replaces with scan flops. Stitching leaves every synchronizer
+stage out of the chains, so the two scan flops belong to no chain. The check is right and the flow was
+wrong: since 2365a64 the scan stage keeps synchronizer stages as plain flops. This run's netlist has the
+two flops and fails the check.
+
+The rest of the run, on the ECO's second round (``build/signoff/summary.txt`` of the last start; the
+slice's sign-off ran again beside the top's final steps, with the same figures)::
+
+    top-synth        PASS      1 s
+    slice-layout     PASS      2 s
+    top-final        PASS    167 s
+    slice-signoff    PASS   1671 s  SIGNOFF PASS
+    scan-sim         FAIL      1 s
+    reset-sim        PASS     34 s
+    rail-off-sim     PASS   1185 s
+    bist-sim         PASS    354 s
+    clamp-check      PASS     23 s
+    cell-check       PASS     15 s
+    top-signoff      FAIL   2429 s  SIGNOFF FAIL
+    ir-maps          PASS     42 s
+    flat-timing      FAIL    732 s
+
+This is the first sign-off run of a ``make signoff`` top in the present outline. Its verdict::
+
+    SIGNOFF FAIL lpc_top (not signed off): 25 passed; failed: drc, slack; open: electrical; not applicable:
+    lock, frozen, antenna, rebuilt, faults, record
+
+    fail setup/func/SS: -0.009668 ns (at least 0), u_rail_seq.g_clamp[7].open_q$_DFF_P_/QN to
+         u_axi.rq_entry[8][5]$_DFFE_PP_/D; 9 of 12582 endpoints miss, by 0.03902 ns in all
+    fail output_setup/func/SS: -0.01246 ns (at least 0), u_rst_sync.rst_out_n$_DFF_PN0_/QN to axi_wvalid;
+         1 of 635 endpoints miss, by 0.01246 ns in all
+    fail slew/func/SS: 2 pins over; worst wire4624/A 0.4685 ns (at most 0.32), wire11925/A 0.3244 ns
+    fail rule/V7.AUX.1: 7 of 'V7 must be inside M7 and M8' at (209.13, 323.37) in lpc_top, (209.20,
+         323.37) in lpc_top, (209.28, 323.37) in lpc_top and 4 more; stock blocks have none
+
+Routing (0 violations, 0 opens, 0 shorts), LVS, static IR (``VDD`` 1.497%, ``VSS`` 1.721%, ``VDD_PC``
+1.589%), clocks (port skew 39.8 ps at SS, clock slew 29.2 ps at TT), hold at every corner (+30.8, +17.4 and
++9.1 ps at SS, TT and FF) and setup at TT and FF pass, as do function, structure, crossings, equivalence,
+gate simulation, coverage and mutants. Sign-off's extraction reads setup 25.8 ps better than the flow's
+(-12.5 against -38.3 ps at ``axi_wvalid``), and the same two slew pins.
+
+The V7 cuts lie in one via array of ``VDD_PC`` at y = 323.366 to 323.398 um. The top grid's ``VDD_PC``
+M7 strap there is cut short by the regfile grid's M7 straps, and its 1.7 um stub (y = 321.709 to
+323.398 um) overlaps the ``VDD_PC`` M8 strap (y = 323.376 to 323.856 um) by 22 nm, where pdngen still put
+a 1 x 7 array of cuts. This is the first DRC of the top in this outline.
+
+The own scripts: reset, rail-off (4,180 requests answered, 0 mismatches), BIST, clamps (1,348) and cells
+(0% SLVT, widest channel 11.99 um) pass on the final netlists. ``ir-maps`` passes for the first time
+(flat drop at 1.25 times the peak power: ``VDD`` 1.871%, ``VDD_PC`` 2.206%, ``VSS`` 2.393% against 3%).
+Flat timing fails setup at func SS on the top's output path (-12.5 ps, total -51.5 ps) and passes the
+other three runs; its hold is +6.6 ps at SS and +4.4 ps at FF in both modes, which the earlier outline's
+-32.4 ps at func FF did not reach.
 
 Slew at global route: the column beside the regfiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -369,6 +369,36 @@ before routing. Area is the placed instance area, macros included.
      - 0 router violations; 17 slew violations
      - not read
      - `make_signoff <make_signoff.rst>`__
+   * - the same run, second ECO round (the release database)
+     - af874f0 (flow files of 489a0c9)
+     - ECO, round 2
+     - -38.3 (extracted)
+     - -86.2 (extracted)
+     - +9.1 ps (extracted)
+     - 0
+     - 0 router violations; 2 slew violations
+     - not read
+     - `make_signoff <make_signoff.rst>`__
+   * - the same run, third ECO round (not taken)
+     - af874f0 (flow files of 489a0c9)
+     - ECO, round 3
+     - -30.6 (extracted)
+     - -30.6 (extracted)
+     - +8.8 ps (extracted)
+     - 0
+     - 6 router violations (one short), beside the regfile u_axi.u_wb_hi
+     - not read
+     - `make_signoff <make_signoff.rst>`__
+   * - lpc_top sign-off of the release database (release 1.0), own scripts, IR maps and flat timing
+     - af874f0 (flow files of 489a0c9)
+     - sign-off
+     - -12.5 (sign-off, SS; -9.7 at registers)
+     - -51.5 (flat timing, func SS)
+     - +9.1 ps (sign-off, FF)
+     - 0
+     - 7 V7.AUX.1 (deck on 251 of 1,254 windows); LVS and routing pass; 2 slew pins; SIGNOFF FAIL
+     - 5,333.6 of cells without the macros and slices (sign-off's cell_area_um2)
+     - `make_signoff <make_signoff.rst>`__, `release_1_0 <release_1_0.rst>`__
    * - lpc_top, global-route trial on 4_cts.odb of make signoff at 489a0c9, M7 at 1.5 times over the slices (2 threads)
      - 489a0c9 with one setting changed (not committed)
      - global route

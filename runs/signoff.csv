@@ -16,21 +16,21 @@ lpc_slice,setup_slack_ns,0.020022
 lpc_slice,synth_cells,37375
 lpc_slice,timed_endpoints,35524
 lpc_slice,wire_length_um,328589
-lpc_top,bench_flush_peak_cycles,1224
+lpc_top,bench_flush_peak_cycles,1174
 lpc_top,bench_hit_latency_cycles,8
 lpc_top,bench_hit_ops_per_kcycle,1000
 lpc_top,bench_peak_end_ns,14084
 lpc_top,bench_peak_start_ns,7028
-lpc_top,cell_area_um2,5035.74
-lpc_top,core_area_um2,132637
-lpc_top,die_area_um2,133086
-lpc_top,excepted_endpoints,312
+lpc_top,cell_area_um2,5333.61
+lpc_top,core_area_um2,121875
+lpc_top,die_area_um2,122297
+lpc_top,excepted_endpoints,11673
 lpc_top,exceptions,16
-lpc_top,hold_slack_ns,0.002649
-lpc_top,max_delays_ns,11.176
+lpc_top,hold_slack_ns,0.009074
+lpc_top,max_delays_ns,13.176
 lpc_top,period_ns,1.176
-lpc_top,power_mw,200.047
-lpc_top,setup_slack_ns,-0.222722
-lpc_top,synth_cells,26835
-lpc_top,timed_endpoints,26449
-lpc_top,wire_length_um,723726
+lpc_top,power_mw,200.73
+lpc_top,setup_slack_ns,-0.01246
+lpc_top,synth_cells,26984
+lpc_top,timed_endpoints,32115
+lpc_top,wire_length_um,725704
