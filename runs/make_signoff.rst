@@ -345,6 +345,15 @@ M7 strap there is cut short by the regfile grid's M7 straps, and its 1.7 um stub
 323.398 um) overlaps the ``VDD_PC`` M8 strap (y = 323.376 to 323.856 um) by 22 nm, where pdngen still put
 a 1 x 7 array of cuts. This is the first DRC of the top in this outline.
 
+The regfiles stand 3.12 um apart, and their grid's halo of 0.54 um left a band of 2 um between each pair
+where the top grid kept stubs of its M7 straps: seven stubs of 0.5 to 1.9 um (three of ``VDD``, three of
+``VSS`` and this one of ``VDD_PC``). Since the fix after the release, the regfile grid's halo is 1.62 um
+at the regfiles' south and north edges, so that the halos meet across the gaps. The top's grid stage
+rerun on the release run's netlist with the fix keeps none of the stubs, and a count of the V7 arrays of
+the supply nets (21,092) finds none outside the M7 and M8 shapes of its net, where the grid stage of the
+release run had one (this one). The fix has not run beyond the grid stage; its effect on the drop was
+not measured.
+
 The own scripts: reset, rail-off (4,180 requests answered, 0 mismatches), BIST, clamps (1,348) and cells
 (0% SLVT, widest channel 11.99 um) pass on the final netlists. ``ir-maps`` passes for the first time
 (flat drop at 1.25 times the peak power: ``VDD`` 1.871%, ``VDD_PC`` 2.206%, ``VSS`` 2.393% against 3%).

@@ -142,8 +142,13 @@ if {[llength [lsort -unique [lmap origin $regfile_origins {lindex $origin 0}]]] 
   error "the regfiles do not share one x: $regfile_origins"
 }
 set regfile_origin [lindex $regfile_origins 0]
+# The halo reaches across the gaps between regfiles (up to 3.12 um). With 0.54 um all round, the top grid
+# kept 1.7 um stubs of its M7 straps in the gaps, and pdngen joined a VDD_PC stub to the M8 strap that it
+# overlapped by 22 nm, with cuts outside both (7 V7.AUX.1 markers in make signoff at af874f0).
 set regfile_halo 0.54
-define_pdn_grid -name regfiles -macro -cells fakeregfile_128x64 -halo [lrepeat 4 $regfile_halo] -voltage_domains CORE
+set regfile_gap_halo 1.62
+define_pdn_grid -name regfiles -macro -cells fakeregfile_128x64 \
+  -halo [list $regfile_halo $regfile_gap_halo $regfile_halo $regfile_gap_halo] -voltage_domains CORE
 add_pdn_stripe -grid regfiles -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch 1.536 \
   -offset [track_offset M5 0.3] -nets {VDD VSS}
 add_pdn_stripe -grid regfiles -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch 2.112 \
