@@ -103,6 +103,10 @@ Each read-back item passed at every corner (the SS lines)::
     gds_layers             PASS  47 layers, metals M1 to M9
     gds_outline            PASS  die area 216.000 x 566.190 um at (0, 0), lpc_top.lef 216 x 566.19 um
 
+``make handoff-check-case`` on the same hand-off (a copy of hard links with three bad views)::
+
+    handoff-check-case: the renamed net, the unknown port, the V9 cut and the second top cell fail as they should
+
 The manifest records commit af874f0 with ``clean = false``: the files that ``make signoff`` itself writes
 into the checkout (the IR maps and routed picture in ``doc/images`` and ``runs/signoff.csv``) were
 modified, and are committed after the release commit with this record. Fourteen of its 44 files are
@@ -113,7 +117,7 @@ What the release does not hold
 
 - The four sign-off misses, the scan shift simulation and flat timing above, each a row of
   ``signoff/pending``.
-- The flow's fixes of 2365a64 (the ECO's choice of round and the synchronizer flops) came after the
-  release commit and have not run to the end.
+- The flow's fixes of 2365a64 (the ECO's choice of round and the synchronizer flops) and 3f51e82 (the
+  regfile grid's halo, for the V7 cuts) came after the release commit and have not run to the end.
 - Every timing, power and IR figure through or beside an SRAM or regfile rests on the kit's
   typical-only, layout-less models and is an estimate.

@@ -47,9 +47,10 @@ setup, slew and one DRC rule, and two own scripts failed:
 Every other check of both sign-off runs passes, including the top's LVS, routing, hold, clocks and static
 IR. Top setup and slew, and flat timing on the same output path, had three or more recorded attempts before
 this run (`runs/`); the DRC rule and the scan flops were met for the first time here, since this is the
-first DRC of the top and the first scan shift check of a netlist made after 976c773. Each miss is a row of `signoff/pending` with its cause. The flow has two fixes since the release
-commit (2365a64): the ECO takes no round whose route left a violation, and the scan stage keeps
-synchronizer stages as plain flops. Neither has been run to the end.
+first DRC of the top and the first scan shift check of a netlist made after 976c773. Each miss is a row of `signoff/pending` with its cause. The flow has three fixes since the release
+commit: the ECO takes no round whose route left a violation and the scan stage keeps synchronizer stages
+as plain flops (2365a64), and the regfile grid's halo bridges the gaps between regfiles, which removes the
+grid's M7 stubs there (3f51e82). None has been run to the end.
 
 ### Targets
 
@@ -99,7 +100,8 @@ typical-only (derated by 10%), so every timing and power figure is an estimate.
 
 `make handoff` writes these into `build/handoff/` from the release build and reads them back in fresh
 sessions (OpenROAD per corner, flat OpenSTA with the slice's SPEF on each instance, KLayout); the read-back
-passed on every view (`runs/release_1_0.rst`). Nothing of it is committed.
+passed on every view, and `make handoff-check-case` on the same build failed on each of its bad views as it
+should (`runs/release_1_0.rst`). Nothing of it is committed.
 
 | view | files |
 |---|---|
@@ -156,11 +158,12 @@ Open (each measured miss of the release run is a row of `signoff/pending`):
   router settings and a floorplan with the regfiles at the die's edge did not cure it at global route
   (`runs/lpc_top_column_room.rst`).
 - Top DRC: 7 V7.AUX.1 cuts where the power grid joins a `VDD_PC` M7 stub to an M8 strap that it barely
-  overlaps; the first DRC of the top in this outline.
+  overlaps; the first DRC of the top in this outline. The grid is fixed since 3f51e82 and was rerun at its
+  own stage only.
 - `scan-sim` on the release netlist: two synchronizer flops are scan flops outside every chain. The scan
   stage is fixed since 2365a64; the chains of the release netlist have not been shifted.
-- The fixes of 2365a64 (ECO choice, synchronizer flops) have not run to the end; a new `make signoff`
-  needs about ten hours on this machine, more than one working session.
+- The fixes of 2365a64 (ECO choice, synchronizer flops) and 3f51e82 (regfile grid) have not run to the
+  end; a new `make signoff` needs about ten hours on this machine, more than one working session.
 - The top's constant outputs, unread inputs and clock-domain crossings are listed with their reasons in
   `signoff/lpc_top.toml`. The entry for the slices' static `rd_slot[3:2]` is taken on its reason, which the
   tool does not verify.
