@@ -361,6 +361,26 @@ Flat timing fails setup at func SS on the top's output path (-12.5 ps, total -51
 other three runs; its hold is +6.6 ps at SS and +4.4 ps at FF in both modes, which the earlier outline's
 -32.4 ps at func FF did not reach.
 
+After the release, a threshold-voltage trial on a copy of the release database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Swaps to a faster threshold voltage of the same cell keep every footprint, pin and wire, so they need no
+routing. A trial script swapped cells on the failing setup paths and on the drivers of the two slew nets,
+and timed the result on the flow's extraction of the release database (not sign-off's)::
+
+    figure (flow extraction)      before            after
+    setup WNS / TNS, slow         -38.3 / -86.2 ps  +30.2 / 0.0 ps
+    axi_wvalid                    -38.3 ps          +40.0 ps
+    hold WNS, slow / fast         +30.8 / +9.1 ps   +30.8 / +9.1 ps
+    slew violations               2                 1
+    SLVT cells                    0                 17 of 37,474
+
+It swapped 30 cells (13 RVT to LVT, 15 LVT to SLVT, 2 RVT to SLVT), mostly buffers, with no cell moved and
+``check_placement`` clean. ``wire11925/A`` fell from 324.4 to 309.2 ps. ``wire4624/A`` stays at 424.6 ps
+at SS: its net runs 233 um from one BUFx4, already SLVT, and needs a repeater or a larger driver, so a
+route. The flow reads only LVT and RVT views (Liberty, LEF and GDS), so such a stage needs the SLVT views
+added first. Sign-off has not read the result, and no GDS was written from it.
+
 Slew at global route: the column beside the regfiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -152,7 +152,10 @@ Closed:
 Open (each measured miss of the release run is a row of `signoff/pending`):
 - Top setup at func SS: -9.7 ps on 9 endpoints and -12.5 ps at `axi_wvalid` (sign-off's extraction; the
   flow's own read -38.3 ps). The ECO's third round took the flow's figure to -30.6 ps but left 6 router
-  violations, and was not taken. Flat timing fails on the same output path.
+  violations, and was not taken. Flat timing fails on the same output path. On a copy of the release
+  database, 30 threshold-voltage swaps (no cell moved, no wire changed) took the flow's figure to +30.2 ps
+  and one of the two slew pins under the limit; the flow does not read SLVT views yet, and sign-off has
+  not read the result (`runs/make_signoff.rst`).
 - Top slew: 2 pins at SS. The column between the slices and the regfiles carries 807 to 935 nets across
   each cut against 718 vertical tracks, so the global router leads some over the slices on M7. Three
   router settings and a floorplan with the regfiles at the die's edge did not cure it at global route
