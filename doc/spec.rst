@@ -624,7 +624,8 @@ trees stay short. Its enable comes from the sequencer, and its test enable is
 took 2,874 of the 6,337 flops. Flops
 whose synchronous reset has priority over the enable (line state,
 pseudo-LRU, counters) are not gated, and the gates' test enable is joined to
-``scan_en`` at the scan stage. Cells are LVT and RVT only.
+``scan_en`` at the scan stage. Cells are LVT and RVT, except at the top's last
+ECO, which may give a cell on a failing path its SLVT twin.
 
 Signals cross between ``clk`` and ``reg_clk`` only through the register
 port's four-phase handshake, with ``lpc_sync`` two-flop synchronizers on the
@@ -1055,7 +1056,8 @@ These scripts cover what the sign-off command does not measure:
 * BIST netlist simulation on every SRAM
 * clamp and rail check: every ``VDD_PC`` output clamped once, every cell on
   its domain's rail
-* SLVT share of at most 25% of cells (the flows use LVT and RVT cells only)
+* SLVT share of at most 25% of cells (the flows use LVT and RVT cells; only
+  the top's last ECO takes SLVT twins)
 * utilization and floorplan checks in CI: starting utilization, keep-outs, pin
   sides, macro orientation, gaps, ``VDD`` bumps per strip, chains, routing
   layers.

@@ -45,7 +45,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-pictures top-signoff top-early top-check \
-        top-check-case top-eco-case top-ci top-clean top-force
+        top-check-case top-eco-case top-vt-case top-ci top-clean top-force
 
 top-synth:     $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_pdn.odb
@@ -133,11 +133,18 @@ $(TOP_DIR)/stamps/fill: top-force | $(TOP_DIR)/5_route.odb
 $(TOP_DIR)/6_fill.odb: $(TOP_DIR)/stamps/fill
 	$(call top_stage,fill,6_fill)
 
-# The ECO mends what timing misses on the routed and extracted layout, and writes the final database.
+# The ECO mends what timing misses on the routed and extracted layout in rounds that route the die again.
+# The last ECO then steps cells on the paths still failing to a faster threshold and gives a net still over
+# the slew limit a repeater, with only the split nets routed, and writes the final database.
 $(TOP_DIR)/stamps/eco: top-force | $(TOP_DIR)/6_fill.odb
 	$(call top_stamp,$(TOP_DIR)/6_fill.odb $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/fill_cells.tcl $(TOP_REPORTS))
-$(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/eco
-	$(call top_stage,eco,final)
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/stamps/eco
+	$(call top_stage,eco,6_eco)
+
+$(TOP_DIR)/stamps/vt: top-force | $(TOP_DIR)/6_eco.odb
+	$(call top_stamp,$(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco_after.spef $(TOP_SCRIPTS)/vt.tcl $(TOP_SCRIPTS)/fill_cells.tcl $(TOP_REPORTS))
+$(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/vt
+	$(call top_stage,vt,final)
 
 # FINAL VIEWS
 # Netlist, DEF and SPEF per corner from the final database, then the GDS merged with the slice's own
@@ -149,10 +156,12 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/stamps/views
 
 TOP_SLICE_GDS ?= build/lpc_slice/final.gds
 TOP_GDS_IN := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
-              $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_SLICE_GDS)
+              $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+              $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(TOP_SLICE_GDS)
 TOP_LEFS   := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
               $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
               $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+              $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
               $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TOP_SLICE_VIEWS)/lpc_slice.lef
 
 # KLayout reads the LEF paths in the technology file relative to the DEF's folder, and takes the format from
@@ -239,6 +248,22 @@ top-eco-case: $(TOP_DIR)/6_fill.odb
 	@grep -q 'judged nets on wire-load models (EST-0027)' $(TOP_DIR)/eco_case/logs/eco.log \
 	  || { tail -20 $(TOP_DIR)/eco_case/logs/eco.log; echo "top: the ECO failed tests/cases/top_eco_wire_load.tcl for another reason"; exit 1; }
 	@echo "top: the ECO fails tests/cases/top_eco_wire_load.tcl as it should"
+
+# The last ECO must stop when a cell other than a repeater moves. The case runs in a folder of its own
+# beside the build, on the ECO's database and SPEF.
+top-vt-case: $(TOP_DIR)/6_eco.odb
+	@rm -rf $(TOP_DIR)/vt_case
+	@mkdir -p $(TOP_DIR)/vt_case/logs $(TOP_DIR)/vt_case/reports
+	@ln -s $(abspath $(TOP_DIR))/6_eco.odb $(abspath $(TOP_DIR))/6_eco_after.spef $(TOP_DIR)/vt_case/
+	@if FLOW_SCRIPTS=$(TOP_SCRIPTS) TOP_BUILD=$(TOP_DIR)/vt_case TOP_THREADS=$(TOP_THREADS) TOP_SDC=flow/lpc_top.sdc \
+	    SLICE_LIB_SLOW=$(TOP_SLICE_VIEWS)/lpc_slice_slow.lib SLICE_LIB_FAST=$(TOP_SLICE_VIEWS)/lpc_slice_fast.lib \
+	    SLICE_BALANCE=$(TOP_SLICE_VIEWS)/clock_balance.txt \
+	    TOP_VT_CASE=tests/cases/top_vt_moved_cell.tcl openroad -no_init -threads $(TOP_THREADS) \
+	    -exit $(TOP_SCRIPTS)/vt.tcl > $(TOP_DIR)/vt_case/logs/vt.log 2>&1; then \
+	  echo "top: the last ECO passed tests/cases/top_vt_moved_cell.tcl"; exit 1; fi
+	@grep -q 'VT 1 cells moved' $(TOP_DIR)/vt_case/logs/vt.log \
+	  || { tail -20 $(TOP_DIR)/vt_case/logs/vt.log; echo "top: the last ECO failed tests/cases/top_vt_moved_cell.tcl for another reason"; exit 1; }
+	@echo "top: the last ECO fails tests/cases/top_vt_moved_cell.tcl as it should"
 
 # CI runs the top on the views of the placed slice, which its own part of CI writes.
 top-ci: slice-views-placed

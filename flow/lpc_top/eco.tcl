@@ -2,7 +2,7 @@
 # Each round repairs, routes its changes and extracts, in an OpenROAD session of its own that this script
 # starts with ECO_ROUND set. A round must start from a written database, since extraction drops the
 # router's patches from the session's wires. The rounds go on until the sign-off figures hold, a round gains
-# nothing or eco_rounds have run, and the best database becomes final.odb.
+# nothing or eco_rounds have run, and the best database becomes 6_eco.odb, which the last ECO (vt.tcl) takes.
 if {![info exists ::env(ECO_ROUND)]} {
   set build $::env(TOP_BUILD)
   # Each round takes about as long as the route stage. ECO_ROUNDS caps them for a development build.
@@ -133,10 +133,10 @@ if {![info exists ::env(ECO_ROUND)]} {
 
   lassign $best database spef figures
   puts "ECO final: [file tail $database], [describe $figures]"
-  # The copy keeps the source's date, which would leave final.odb older than this stage's stamp and start
+  # The copy keeps the source's date, which would leave 6_eco.odb older than this stage's stamp and start
   # the stage again in every later make.
-  file copy -force $database $build/final.odb
-  file mtime $build/final.odb [clock seconds]
+  file copy -force $database $build/6_eco.odb
+  file mtime $build/6_eco.odb [clock seconds]
   file copy -force $spef $build/6_eco_after.spef
   set name [file rootname [file tail $database]]
   if {$name eq "6_fill"} {

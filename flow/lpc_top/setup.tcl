@@ -5,10 +5,12 @@ file mkdir $build/reports
 
 # LIBRARIES
 source $platform/liberty_suppressions.tcl
-# Slow corner for setup, fast corner for hold. The slice views come from its own flow.
+# Slow corner for setup, fast corner for hold. The slice views come from its own flow. The SLVT cells
+# are read for the last ECO (vt.tcl), which alone reads their LEF: in the stages before it they have no
+# LEF master and are marked dont_use when the database is linked (ORD-2056).
 define_corners slow fast
 foreach {corner kit_corner slice_lib} [list slow SS $::env(SLICE_LIB_SLOW) fast FF $::env(SLICE_LIB_FAST)] {
-  foreach vt {LVT RVT} {
+  foreach vt {LVT RVT SLVT} {
     foreach file {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $file $vt $kit_corner]

@@ -37,9 +37,10 @@ set netlist $dir/lpc_top/lpc_top.v
 set spef $dir/lpc_top/spef/lpc_top_$corner.spef
 set sdc_files [list func $dir/lpc_top/sdc/lpc_top_func_$corner.sdc shift $dir/lpc_top/sdc/lpc_top_shift_$corner.sdc]
 set kit_lefs [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/fakeregfile_128x64.lef]
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/fakeregfile_128x64.lef]
 set kit_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib]
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     lappend kit_libs $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
   }

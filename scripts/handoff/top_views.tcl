@@ -9,7 +9,7 @@ set_thread_count $::env(HANDOFF_THREADS)
 # LIBERTY
 # One corner a session: with several loaded, a view takes the slow clock-to-output at the fast corner.
 source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
   }
