@@ -241,6 +241,25 @@ puts $channel [list before $before]
 close $channel
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && ![dict get $before slews] && ![dict get $before loads]} exit
 
+# Nets over the slew or capacitance limit on their extracted wires. Such a net is routed on its new guides
+# even when its pins stay in place: in make signoff at af874f0 the repair of round 2 resized the driver of
+# net3253 (place3254, BUFx3 to BUFx4) in place, the net got back the 59 guides (299 um) of its detour round
+# the column between two cells 80 um apart, and its route again read 468.5 ps at wire4624/A.
+proc over_limit_nets {} {
+  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {![llength $pin]} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL"} { dict set nets [$net getName] 1 }
+  }
+  return $nets
+}
+set over_before [over_limit_nets]
+puts "ECO round $round: [dict size $over_before] nets over the slew or capacitance limit on their extracted wires"
+
 # CELLS AND PINS BEFORE THE REPAIR
 proc net_pins {net} {
   set pins {}
@@ -327,7 +346,8 @@ puts "ECO round $round: $changed cells changed, $repinned nets with changed pins
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_round${round}_congestion.rpt
 
 # A net keeps its guides when its pins are the same cells' same pins at the same places; a cell resized
-# in place (a threshold swap) does not count as a change.
+# in place (a threshold swap) does not count as a change. A net that was over a limit on its extracted
+# wires, or still is after the repair, keeps its new guides.
 proc pin_places {pins} {
   set places {}
   foreach pin $pins { lappend places [lrange $pin 0 1] [lrange $pin 3 4] }
@@ -337,7 +357,7 @@ set restored 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict exists $detoured $name]} continue
+  if {![dict exists $nets_before $name] || [dict exists $detoured $name] || [dict exists $over_before $name]} continue
   if {[pin_places [dict get $nets_before $name]] ne [pin_places [net_pins $net]]} continue
   set old [dict get $guides_before $name]
   if {[lsort $old] eq [lsort [net_guides $net]]} continue

@@ -1,14 +1,15 @@
-# LAST ECO: THRESHOLDS AND REPEATERS
-# Mends the setup and slew misses that the ECO rounds leave on the routed top, without routing the die
-# again. A cell on a failing path steps to the next faster threshold of the same cell (R to L, L to SL):
-# the twins share size, pins and metal, so no cell moves and no wire changes. A net whose slew stays over
-# the limit when its driver is at its fastest threshold gets a repeater, and only the nets that the
-# repeaters split are routed, with every other wire kept.
+# LAST ECO: THRESHOLDS
+# Mends the setup and slew misses that the ECO rounds leave on the routed top, without routing again. A
+# cell on a failing path steps to the next faster threshold of the same cell (R to L, L to SL): the twins
+# share size, pins and metal, so no cell moves, no wire changes and the ECO's extraction still holds.
 # Reads the ECO's database and the extraction that chose it (6_eco.odb, 6_eco_after.spef), and writes
-# final.odb, its extraction 6_vt.spef and the list of changed cells, reports/6_vt_changes.tsv.
+# final.odb and the list of changed cells, reports/6_vt_changes.tsv.
 # On a copy of the release database (make signoff at af874f0, ECO round 2) 30 swaps took the flow's setup
-# from -38.3 to +30.2 ps with hold unchanged, and the slew of wire4624/A (net3253, 233 um on a BUFx4 at
-# SLVT) from 468.5 to 424.6 ps, still over the limit of 320 ps; that net needs a repeater.
+# from -38.3 to +30.2 ps with hold unchanged, and the slew of wire4624/A from 468.5 to 424.6 ps, still
+# over the limit of 320 ps: a slew that the threshold cannot mend is left to the ECO rounds' repeaters.
+# A repeater here would need a route, and the detailed router, started on the routed database with the
+# other nets' wires kept, walked the whole die in each pass (31 min for the first at 6 threads), found
+# 211 violations among the kept wires, and had cleared none of them when stopped 30% into its second pass.
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/clocks.tcl
 set start [clock seconds]
@@ -202,116 +203,8 @@ for {set batch 1} {$batch <= $vt_batches} {incr batch} {
 set swapped [figures]
 puts "VT after the swaps: [describe $swapped]"
 
-# REPEATERS
-# A net still over the slew or capacitance limit gets one repeater, placed halfway between its driver and
-# the middle of its violating loads, which move to the repeater's output (all loads when the driver's own
-# pin violates). Link nets are left alone: the floorplan gives each link bit its repeaters.
-set vt_repeater BUFx6f_ASAP7_75t_L
-set repeaters {}
-set split {}
-set report $build/reports/6_vt
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-  list $x $y
-}
-set plan {}
-foreach name [slew_violators] {
-  set iterm [sta::sta_to_db_pin [get_pins $name]]
-  set net [$iterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match link_repeater_* [[$driver getInst] getName]]} {
-    puts "VT slew $name: no repeater (no cell drives it, or a link repeater does)"
-    continue
-  }
-  if {$iterm eq $driver} {
-    set loads {}
-    foreach other [$net getITerms] { if {$other ne $driver} { lappend loads $other } }
-  } else {
-    set loads [list $iterm]
-  }
-  dict lappend plan [$net getName] {*}$loads
-}
-if {[dict size $plan]} {
-  # The global router needs its own routes before an incremental one; its guides serve the split nets
-  # only. It counted the detailed router's preferred access points against its edges and stopped
-  # (GRT-0229), so they are cleared first, as in the ECO rounds.
-  foreach inst [$block getInsts] { foreach term [$inst getITerms] { $term clearPrefAccessPoints } }
-  remove_fillers
-  global_route_layers
-  set_global_routing_layer_adjustment M2-M6 0.0
-  global_route -congestion_iterations 50 -allow_congestion
-  global_route -start_incremental
-  set master [$db findMaster $vt_repeater]
-  set index 0
-  dict for {net_name loads} $plan {
-    set net [$block findNet $net_name]
-    set loads [lsort -unique $loads]
-    lassign [pin_xy [$net getFirstOutput]] dx dy
-    set lx 0
-    set ly 0
-    foreach load $loads {
-      lassign [pin_xy $load] x y
-      set lx [expr {$lx + $x}]
-      set ly [expr {$ly + $y}]
-    }
-    set x [expr {($dx + $lx / [llength $loads]) / 2}]
-    set y [expr {($dy + $ly / [llength $loads]) / 2}]
-    set name vt_repeater_[incr index]
-    set inst [odb::dbInst_create $block $master $name]
-    set far [odb::dbNet_create $block ${name}_net]
-    $far setSigType SIGNAL
-    foreach load $loads {
-      $load disconnect
-      $load connect $far
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $far
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    lappend repeaters $inst
-    lappend split $net $far
-    puts [format "VT repeater %s on %s at (%.2f, %.2f) um, %d loads moved to %s" $name $net_name \
-      [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $loads] [$far getName]]
-  }
-  global_connect
-  # Only the repeaters move: every cell placed before is locked.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $repeaters $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $report.congestion.rpt
-
-  # The split nets are routed on their new guides. Every other net keeps its wires and loses its guides,
-  # so that the detailed router leaves it as it is: with the guides kept it assigned tracks to all
-  # 453,287 wires of the die again. Its first pass still walks the whole die.
-  foreach net $split {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [lsearch -exact $split $net] >= 0} continue
-    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-  }
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $report.drc.rpt -droute_end_iter 20 -verbose 1
-  set channel [open $report.drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  if {$violations} { error "VT the route of the split nets left $violations violations, see $report.drc.rpt" }
-  check_antennas -report_file $report.antennas.rpt
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
-}
-
 # CHECKS
-# Cells other than the repeaters keep their places; nets other than the split ones keep their wires.
+# Every cell keeps its place and every net its wires.
 # The bad case (make top-vt-case) changes the layout here, and the check must stop the stage.
 if {[info exists ::env(TOP_VT_CASE)]} { source $::env(TOP_VT_CASE) }
 set moved 0
@@ -321,12 +214,13 @@ foreach inst [$block getInsts] {
   if {[dict get $places_before $name] ne [cell_place $inst]} { incr moved }
 }
 set rewired 0
-set split_names {}
-foreach net $split { lappend split_names [$net getName] }
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![dict exists $wires_before $name] || [lsearch -exact $split_names $name] >= 0} continue
+  if {![dict exists $wires_before $name]} continue
   if {[dict get $wires_before $name] ne [net_wire $net]} { incr rewired }
+}
+if {[dict size $places_before] != [llength [$block getInsts]] || [dict size $wires_before] != [llength [$block getNets]]} {
+  error "VT the swaps changed the number of cells or nets"
 }
 if {$moved || $rewired} { error "VT $moved cells moved and $rewired nets rewired" }
 check_placement -verbose
@@ -353,25 +247,19 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
 }
 set channel [open $build/reports/6_vt_changes.tsv w]
-puts $channel "# Written by flow/lpc_top/vt.tcl: cells given a faster threshold and repeaters added"
+puts $channel "# Written by flow/lpc_top/vt.tcl: cells given a faster threshold"
 puts $channel "instance\tfrom\tto"
 dict for {name pair} $changed { puts $channel [join [concat [list $name] $pair] \t] }
-foreach inst $repeaters { puts $channel "[$inst getName]\tnew\t[[$inst getMaster] getName]" }
 close $channel
 puts "VT cells swapped [dict size $changed] in [llength $swaps] steps: $counts"
-puts "VT repeaters [llength $repeaters], nets routed again [llength $split]"
 puts [format "VT SLVT share %d of %d standard cells (%.2f%%), fillers and taps left out" $slvt $logic [expr {100.0 * $slvt / $logic}]]
-puts "VT layout: $moved cells moved, $rewired nets with changed wires besides the split ones, check_placement passed,\
+puts "VT layout: $moved cells moved, $rewired nets with changed wires, check_placement passed,\
   [llength [lsearch -all -not -exact [dict values $twins] ""]] threshold pairs compared in footprint"
 
-# EXTRACTED TIMING
-# Extraction drops the router's patches from the session's wires, so the database is written first.
+# DATABASE
+# The swaps change no wire, so the ECO's extraction stays the final one.
 write_db $build/final.odb
-if {[llength $repeaters]} {
-  extract_corners $build/6_vt.spef
-} else {
-  file copy -force $build/6_eco_after.spef $build/6_vt.spef
-}
+file copy -force $build/6_eco_after.spef $build/6_vt.spef
 report_stage 6_vt
 report_clocks 6_vt
 report_check_types -max_slew -max_capacitance -violators -digits 1
