@@ -429,6 +429,26 @@ before routing. Area is the placed instance area, macros included.
      - not run
      - not read
      - `lpc_top_column_room <lpc_top_column_room.rst>`__
+   * - lpc_top, last ECO (threshold swaps) on the release database (ECO round 2 of make signoff at af874f0)
+     - f332f01 (stage script)
+     - last ECO, flow extraction of the release database
+     - +30.2
+     - 0.0
+     - +9.1 ps (fast)
+     - not run
+     - not run
+     - not read
+     - `lpc_top_last_eco <lpc_top_last_eco.rst>`__
+   * - lpc_top, a repeater on net3253 with an incremental detailed route, every other wire kept
+     - trial scripts (not committed) on the release database
+     - detailed route, stopped in its second pass with 211 violations among the kept wires
+     - not reached
+     - not reached
+     - not read
+     - not run
+     - 211 (router's first pass)
+     - not read
+     - `lpc_top_last_eco <lpc_top_last_eco.rst>`__
 
 Bench
 -----

@@ -47,10 +47,11 @@ setup, slew and one DRC rule, and two own scripts failed:
 Every other check of both sign-off runs passes, including the top's LVS, routing, hold, clocks and static
 IR. Top setup and slew, and flat timing on the same output path, had three or more recorded attempts before
 this run (`runs/`); the DRC rule and the scan flops were met for the first time here, since this is the
-first DRC of the top and the first scan shift check of a netlist made after 976c773. Each miss is a row of `signoff/pending` with its cause. The flow has three fixes since the release
+first DRC of the top and the first scan shift check of a netlist made after 976c773. Each miss is a row of `signoff/pending` with its cause. The flow has these fixes since the release
 commit: the ECO takes no round whose route left a violation and the scan stage keeps synchronizer stages
 as plain flops (2365a64), and the regfile grid's halo bridges the gaps between regfiles, which removes the
-grid's M7 stubs there (3f51e82). None has been run to the end.
+grid's M7 stubs there (3f51e82); a last ECO of threshold swaps after the rounds, and new guides for every
+net over a limit in a round (f332f01). None has been run to the end.
 
 ### Targets
 
@@ -136,6 +137,9 @@ Closed:
 - both levels' flows from an empty build folder, with a scripted ECO in rounds of repair, route and
   extraction that judges no net on wire-load models (it fails on EST-0027), keeps a finished round when a
   `make signoff` is cut between rounds, and since 2365a64 takes no round whose route left a violation;
+  since f332f01 a last ECO after the rounds steps cells on failing paths to a faster threshold twin
+  without moving a cell or a wire, and a round routes every net over a limit on its new guides
+  (`runs/lpc_top_last_eco.rst`);
 - the slice signed off in `make signoff` (SIGNOFF PASS at 9776bec, 489a0c9 and af874f0);
 - the top in the freeze outline (216 x 566.19 um, twelve bump rows) routed with no violation, LVS clean,
   and within the static IR limit on every rail, at sign-off (release run);
@@ -152,21 +156,26 @@ Closed:
 Open (each measured miss of the release run is a row of `signoff/pending`):
 - Top setup at func SS: -9.7 ps on 9 endpoints and -12.5 ps at `axi_wvalid` (sign-off's extraction; the
   flow's own read -38.3 ps). The ECO's third round took the flow's figure to -30.6 ps but left 6 router
-  violations, and was not taken. Flat timing fails on the same output path. On a copy of the release
-  database, 30 threshold-voltage swaps (no cell moved, no wire changed) took the flow's figure to +30.2 ps
-  and one of the two slew pins under the limit; the flow does not read SLVT views yet, and sign-off has
-  not read the result (`runs/make_signoff.rst`).
+  violations, and was not taken. Flat timing fails on the same output path. The last ECO (f332f01), run
+  on the release database, takes the flow's figure to +30.2 ps with 30 threshold swaps and one of the two
+  slew pins under the limit; sign-off has not read its result (`runs/lpc_top_last_eco.rst`).
 - Top slew: 2 pins at SS. The column between the slices and the regfiles carries 807 to 935 nets across
   each cut against 718 vertical tracks, so the global router leads some over the slices on M7. Three
   router settings and a floorplan with the regfiles at the die's edge did not cure it at global route
-  (`runs/lpc_top_column_room.rst`).
+  (`runs/lpc_top_column_room.rst`). The worst pin, `wire4624/A`, was over the limit after round 1 and
+  kept its detour because round 2 resized its driver in place and gave the net its old guides back; since
+  f332f01 such a net is routed on new guides (91.8 um of guides in place of 299 um on the release run's
+  round 2, not yet routed). A repeater in the last ECO was tried and left out: the incremental detailed
+  route walked the whole die each pass and did not clear 211 violations among the kept wires.
 - Top DRC: 7 V7.AUX.1 cuts where the power grid joins a `VDD_PC` M7 stub to an M8 strap that it barely
   overlaps; the first DRC of the top in this outline. The grid is fixed since 3f51e82 and was rerun at its
   own stage only.
 - `scan-sim` on the release netlist: two synchronizer flops are scan flops outside every chain. The scan
   stage is fixed since 2365a64; the chains of the release netlist have not been shifted.
-- The fixes of 2365a64 (ECO choice, synchronizer flops) and 3f51e82 (regfile grid) have not run to the
-  end; a new `make signoff` needs about ten hours on this machine, more than one working session.
+- The fixes of 2365a64 (ECO choice, synchronizer flops), 3f51e82 (regfile grid) and f332f01 (last ECO,
+  guides of nets over a limit) have not run to the end; a new `make signoff` needs about ten hours on this
+  machine, more than one working session. `make top-vt-case` has not run through make (its stage's bad
+  case was run by hand on the release database).
 - The top's constant outputs, unread inputs and clock-domain crossings are listed with their reasons in
   `signoff/lpc_top.toml`. The entry for the slices' static `rd_slot[3:2]` is taken on its reason, which the
   tool does not verify.
