@@ -110,6 +110,31 @@ and delay for nothing that the record shows.
 ``wire11925/A`` (``net5942``) was under the limit after round 1 and over it after round 2's route, so no
 round saw it before its last route; its driver's threshold takes it to 309.2 ps in the last ECO.
 
+Buffer chains of the setup repair
+---------------------------------
+
+A ``make signoff`` at f332f01 (fifth clone, empty build folder) passed the slice (SIGNOFF PASS, 1,720 s)
+and reached the top's detailed route. Its global route stage read::
+
+    STAGE 5_grt_routed setup WNS 22.2 ps TNS 0.0 ps, hold WNS -6.5 ps TNS -29.9 ps, 174 slew and 0 capacitance violations
+    STAGE 5_grt setup WNS -27.0 ps TNS -27.0 ps, hold WNS 10.0 ps TNS 0.0 ps, 142 slew and 0 capacitance violations
+
+The worst path ran from the reset synchronizer ``u_rst_sync.rst_out_n`` to the output ``rail_off_req``
+through ten buffers of the setup repair (``rebuffer11377`` to ``rebuffer11386``, BUFx2 to BUFx6f) that
+stood within 1 um of each other at (170, 288) um, each driving only the next, about 170 ps in all. They
+fix no hold: the fast corner's hold slack through them was +157.1 ps. This is the trap that 'signoff help
+closing' describes for repair_timing's rebuffer chains. Read on a copy of that stage's database, with the
+stage's estimate (scripts outside the repository)::
+
+    before: setup -27.0 ps, hold +10.0 ps, 142 slew violations
+    10 repair buffers that drive only a buffer within 5 um: rebuffer11377, 11379 to 11386, 11400
+    after:  setup -13.3 ps (axi_arvalid), hold +10.0 ps, 142 slew violations; rail_off_req no longer among the worst five
+
+Fix (385c2b0): the global route stage, after its setup repair, and each ECO round, after its own, remove
+every repair buffer (``rebuffer*``) whose output drives only the input of another buffer within 5 um, with
+link nets and nets on a port left alone. The make signoff at f332f01 was stopped in its top's detailed
+route and started again from the global route stage at 385c2b0 (its earlier stages' stamps kept).
+
 Not done
 --------
 

@@ -449,6 +449,16 @@ before routing. Area is the placed instance area, macros included.
      - 211 (router's first pass)
      - not read
      - `lpc_top_last_eco <lpc_top_last_eco.rst>`__
+   * - lpc_top, make signoff from an empty build folder (fifth clone), stopped in the top's detailed route
+     - f332f01
+     - global route (slice SIGNOFF PASS)
+     - -27.0
+     - -27.0
+     - +10.0 ps (global route)
+     - not read
+     - not run
+     - not read
+     - `lpc_top_last_eco <lpc_top_last_eco.rst>`__
 
 Bench
 -----

@@ -51,7 +51,8 @@ first DRC of the top and the first scan shift check of a netlist made after 976c
 commit: the ECO takes no round whose route left a violation and the scan stage keeps synchronizer stages
 as plain flops (2365a64), and the regfile grid's halo bridges the gaps between regfiles, which removes the
 grid's M7 stubs there (3f51e82); a last ECO of threshold swaps after the rounds, and new guides for every
-net over a limit in a round (f332f01). None has been run to the end.
+net over a limit in a round (f332f01); removal of the setup repair's buffer chains (385c2b0). None has
+been run to the end.
 
 ### Targets
 
@@ -172,8 +173,8 @@ Open (each measured miss of the release run is a row of `signoff/pending`):
   own stage only.
 - `scan-sim` on the release netlist: two synchronizer flops are scan flops outside every chain. The scan
   stage is fixed since 2365a64; the chains of the release netlist have not been shifted.
-- The fixes of 2365a64 (ECO choice, synchronizer flops), 3f51e82 (regfile grid) and f332f01 (last ECO,
-  guides of nets over a limit) have not run to the end; a new `make signoff` needs about ten hours on this
+- The fixes of 2365a64 (ECO choice, synchronizer flops), 3f51e82 (regfile grid), f332f01 (last ECO,
+  guides of nets over a limit) and 385c2b0 (buffer chains) have not run to the end; a new `make signoff` needs about ten hours on this
   machine, more than one working session. `make top-vt-case` has not run through make (its stage's bad
   case was run by hand on the release database).
 - The top's constant outputs, unread inputs and clock-domain crossings are listed with their reasons in
