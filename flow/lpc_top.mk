@@ -119,7 +119,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
 
 # ROUTING
 $(TOP_DIR)/stamps/grt: top-force | $(TOP_DIR)/4_cts.odb
-	$(call top_stamp,$(TOP_DIR)/4_cts.odb $(TOP_SCRIPTS)/grt.tcl $(TOP_SCRIPTS)/chains.tcl $(TOP_REPORTS))
+	$(call top_stamp,$(TOP_DIR)/4_cts.odb $(TOP_SCRIPTS)/grt.tcl $(TOP_REPORTS))
 $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/stamps/grt
 	$(call top_stage,grt,5_grt)
 
@@ -137,7 +137,7 @@ $(TOP_DIR)/6_fill.odb: $(TOP_DIR)/stamps/fill
 # The last ECO then steps cells on the paths still failing to a faster threshold and gives a net still over
 # the slew limit a repeater, with only the split nets routed, and writes the final database.
 $(TOP_DIR)/stamps/eco: top-force | $(TOP_DIR)/6_fill.odb
-	$(call top_stamp,$(TOP_DIR)/6_fill.odb $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/chains.tcl $(TOP_SCRIPTS)/fill_cells.tcl $(TOP_REPORTS))
+	$(call top_stamp,$(TOP_DIR)/6_fill.odb $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/fill_cells.tcl $(TOP_REPORTS))
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/stamps/eco
 	$(call top_stage,eco,6_eco)
 

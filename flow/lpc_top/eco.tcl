@@ -313,8 +313,6 @@ foreach line [split $violators "\n"] {
 }
 puts "ECO round $round: [dict size $detoured] nets over the slew or capacitance limit after repair keep their new guides"
 repair repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 80
-source $::env(FLOW_SCRIPTS)/chains.tcl
-remove_buffer_chains "ECO round $round"
 repair repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization 80 \
   -max_buffer_percent 10
 

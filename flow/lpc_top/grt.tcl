@@ -57,8 +57,6 @@ global_route -end_incremental -congestion_report_file $build/reports/5_grt_conge
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
-source $::env(FLOW_SCRIPTS)/chains.tcl
-remove_buffer_chains 5_grt
 # The link nets stay held here: a changed link net is routed again off its column.
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 40
 global_route -start_incremental
