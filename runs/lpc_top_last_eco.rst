@@ -130,10 +130,22 @@ stage's estimate (scripts outside the repository)::
     10 repair buffers that drive only a buffer within 5 um: rebuffer11377, 11379 to 11386, 11400
     after:  setup -13.3 ps (axi_arvalid), hold +10.0 ps, 142 slew violations; rail_off_req no longer among the worst five
 
-Fix (385c2b0): the global route stage, after its setup repair, and each ECO round, after its own, remove
-every repair buffer (``rebuffer*``) whose output drives only the input of another buffer within 5 um, with
-link nets and nets on a port left alone. The make signoff at f332f01 was stopped in its top's detailed
-route and started again from the global route stage at 385c2b0 (its earlier stages' stamps kept).
+Tried at 385c2b0 and reverted at 2b8a313: the global route stage, after its setup repair, and each ECO
+round, after its own, removed every repair buffer (``rebuffer*``) whose output drives only the input of
+another buffer within 5 um, with link nets and nets on a port left alone. The make signoff at f332f01 was
+stopped in its top's detailed route and started again at 385c2b0 from the global route stage. The stage
+removed the same ten buffers (``RSZ-0026 Removed 10 buffers``), and the incremental global route after the
+hold repair then stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+A second try in the same clone, with the removal inside an incremental route of its own (a working-tree
+change, not committed), stopped the same way at that route's end. Without the removal the stage's
+incremental routes end clean (the run at f332f01). The ECO removes buffers inside its incremental route
+too, so the step was taken out of both stages; the chain stays in the layout, and the last ECO's threshold
+swaps are what act on that path now. The run went on from the global route database of f332f01, whose
+inputs equal those of 2b8a313: by hand, its stamp was written again by make's own stamp rule and the
+database's date set after it, so that make took it.
 
 Not done
 --------

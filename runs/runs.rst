@@ -459,6 +459,16 @@ before routing. Area is the placed instance area, macros included.
      - not run
      - not read
      - `lpc_top_last_eco <lpc_top_last_eco.rst>`__
+   * - lpc_top, the same run from its global route stage with the repair's buffer chains removed
+     - 385c2b0 (reverted at 2b8a313)
+     - global route, stopped by GRT-0116 (congestion) in the incremental route after the removal
+     - not reached
+     - not reached
+     - not read
+     - GRT-0116
+     - not run
+     - not read
+     - `lpc_top_last_eco <lpc_top_last_eco.rst>`__
 
 Bench
 -----

@@ -51,8 +51,7 @@ first DRC of the top and the first scan shift check of a netlist made after 976c
 commit: the ECO takes no round whose route left a violation and the scan stage keeps synchronizer stages
 as plain flops (2365a64), and the regfile grid's halo bridges the gaps between regfiles, which removes the
 grid's M7 stubs there (3f51e82); a last ECO of threshold swaps after the rounds, and new guides for every
-net over a limit in a round (f332f01); removal of the setup repair's buffer chains (385c2b0). None has
-been run to the end.
+net over a limit in a round (f332f01). None has been run to the end.
 
 ### Targets
 
@@ -173,8 +172,8 @@ Open (each measured miss of the release run is a row of `signoff/pending`):
   own stage only.
 - `scan-sim` on the release netlist: two synchronizer flops are scan flops outside every chain. The scan
   stage is fixed since 2365a64; the chains of the release netlist have not been shifted.
-- The fixes of 2365a64 (ECO choice, synchronizer flops), 3f51e82 (regfile grid), f332f01 (last ECO,
-  guides of nets over a limit) and 385c2b0 (buffer chains) have not run to the end; a new `make signoff` needs about ten hours on this
+- The fixes of 2365a64 (ECO choice, synchronizer flops), 3f51e82 (regfile grid) and f332f01 (last ECO,
+  guides of nets over a limit) have not run to the end; a new `make signoff` needs about ten hours on this
   machine, more than one working session. `make top-vt-case` has not run through make (its stage's bad
   case was run by hand on the release database).
 - The top's constant outputs, unread inputs and clock-domain crossings are listed with their reasons in
@@ -186,6 +185,9 @@ Open (each measured miss of the release run is a row of `signoff/pending`):
   own bench gives 18 of 20 in the slice's control draw (`runs/lpc_slice_mutants.rst`).
 - The slice is 1.5 times the plan's cell estimate even at the smallest pending table (line-state and
   pseudo-LRU flops).
+- The setup repair of the global route stage strings its own buffers one after another at one spot (ten
+  on the reset path to `rail_off_req`, about 170 ps, in the run at f332f01). Removing them there made the
+  next incremental global route stop with congestion (GRT-0116), so they stay (`runs/lpc_top_last_eco.rst`).
 - Each ECO round routes every net again (about 1.5 hours at the top), since keeping the other nets' wires
   saved no time and once stopped the router (`flow/lpc_top/eco.tcl`).
 
