@@ -147,6 +147,22 @@ swaps are what act on that path now. The run went on from the global route datab
 inputs equal those of 2b8a313: by hand, its stamp was written again by make's own stamp rule and the
 database's date set after it, so that make took it.
 
+The run with these changes, to the ECO
+--------------------------------------
+
+The clone of the make signoff above went on at 2b8a313 (flow files equal to f332f01's) from its global
+route database: the slice passed again (SIGNOFF PASS, 1,547 s), and the top's detailed route (3,848 s at
+12 threads) ended with 0 violations. The stage figures on the flow's extraction::
+
+    STAGE 5_grt setup WNS -27.0 ps TNS -27.0 ps, hold WNS 10.0 ps TNS 0.0 ps, 142 slew and 0 capacitance violations
+    STAGE 5_route setup WNS -182.7 ps TNS -3481.4 ps, hold WNS -39.3 ps TNS -1120.9 ps, 368 slew and 1 capacitance violations
+
+(The first line is from the stage's report of the f332f01 run; the stage's log was overwritten by the
+stopped starts.) The release run read -92.7 ps and 283 slew violations at the same point. The worst paths
+run from the clamp enables ``u_rail_seq.g_clamp[4]`` and ``[7].open_q`` through the slices' output clamps
+to ``u_axi.wq_entry``; on the worst, ``place2731`` (BUFx3) drives 66.6 fF at 369.4 ps of slew and its
+load adds 278.7 ps. The ECO's first round started at 13:25 and had not ended when this was written.
+
 Not done
 --------
 

@@ -469,6 +469,16 @@ before routing. Area is the placed instance area, macros included.
      - not run
      - not read
      - `lpc_top_last_eco <lpc_top_last_eco.rst>`__
+   * - lpc_top, the make signoff at f332f01 resumed at 2b8a313 from its global route database
+     - 2b8a313 (flow files of f332f01)
+     - detailed route and fill (slice SIGNOFF PASS); ECO round 1 running
+     - -182.7
+     - -3,481.4
+     - -39.3 ps (fast)
+     - not read
+     - 0 router violations
+     - not read
+     - `lpc_top_last_eco <lpc_top_last_eco.rst>`__
 
 Bench
 -----
