@@ -41,8 +41,23 @@ Run on the release database (``final.odb`` of make signoff at af874f0 as ``6_eco
     VT layout: 0 cells moved, 0 nets with changed wires, check_placement passed, 17 threshold pairs compared in footprint
     STAGE 6_vt setup WNS 30.2 ps TNS 0.0 ps, hold WNS 9.1 ps TNS 0.0 ps, 1 slew and 0 capacitance violations
 
-These are the trial's figures again, now from the flow's stage. They are the flow's extraction only:
-sign-off has not read this database, and no GDS was written from it.
+These are the trial's figures again, now from the flow's stage, on the flow's extraction. Sign-off's
+timing group then read that database (``signoff run signoff/lpc_top.toml --only timing -j 2``, in a clone
+of d04b3c5 whose build folder held this ``final.odb`` and the release run's synthesis netlist and slice
+views; sign-off extracts by itself)::
+
+    FAIL  slack        48 of 50 items passed
+            fail pending/setup/func/SS: nothing fails under the pending row lpc_top:slack:setup/func/SS: remove the row
+            fail pending/output_setup/func/SS: nothing fails under the pending row lpc_top:slack:output_setup/func/SS: remove the row
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst wire4624/A 0.4246 ns (at most 0.32)
+    figures: period_ns=1.176 setup_slack_ns=0.030197 hold_slack_ns=0.009074 timed_endpoints=32115
+
+So sign-off's setup (+30.2 ps) and hold (+9.1 ps) agree with the flow's, and every slack item passes;
+the two failing items are only the release run's pending rows, which no longer have anything under them.
+``wire4624/A`` is the one pin left over the slew limit (424.6 ps at SS, 397.8 at TT, 383.5 at FF, in both
+modes). This is a reading of the timing group alone: no GDS was written from this database, and DRC,
+LVS, power and IR were not run on it.
 
 Bad case. ``tests/cases/top_vt_moved_cell.tcl`` moves one logic cell by one site after the swaps. The
 stage, run on the same database with ``TOP_VT_CASE`` set (the environment of ``make top-vt-case``, by hand,
@@ -166,7 +181,7 @@ load adds 278.7 ps. The ECO's first round started at 13:25 and had not ended whe
 Not done
 --------
 
-* Sign-off has not read a database of the last ECO; ``make signoff`` with it was running when this was
-  written.
+* Only sign-off's timing group has read a database of the last ECO (the release database with the
+  swaps); ``make signoff`` with the last ECO was running when this was written.
 * The repeater trial's DRC report was not written (the runs were stopped), so the 211 violations were read
   from the router's summary only.

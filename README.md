@@ -157,8 +157,9 @@ Open (each measured miss of the release run is a row of `signoff/pending`):
 - Top setup at func SS: -9.7 ps on 9 endpoints and -12.5 ps at `axi_wvalid` (sign-off's extraction; the
   flow's own read -38.3 ps). The ECO's third round took the flow's figure to -30.6 ps but left 6 router
   violations, and was not taken. Flat timing fails on the same output path. The last ECO (f332f01), run
-  on the release database, takes the flow's figure to +30.2 ps with 30 threshold swaps and one of the two
-  slew pins under the limit; sign-off has not read its result (`runs/lpc_top_last_eco.rst`).
+  on the release database, takes setup to +30.2 ps with 30 threshold swaps and one of the two slew pins
+  under the limit; sign-off's timing group read the same figures on it (setup +30.2 ps, hold +9.1 ps, only
+  `wire4624/A` over the slew limit), and no other group has read it (`runs/lpc_top_last_eco.rst`).
 - Top slew: 2 pins at SS. The column between the slices and the regfiles carries 807 to 935 nets across
   each cut against 718 vertical tracks, so the global router leads some over the slices on M7. Three
   router settings and a floorplan with the regfiles at the die's edge did not cure it at global route
