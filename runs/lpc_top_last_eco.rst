@@ -176,7 +176,20 @@ route database: the slice passed again (SIGNOFF PASS, 1,547 s), and the top's de
 stopped starts.) The release run read -92.7 ps and 283 slew violations at the same point. The worst paths
 run from the clamp enables ``u_rail_seq.g_clamp[4]`` and ``[7].open_q`` through the slices' output clamps
 to ``u_axi.wq_entry``; on the worst, ``place2731`` (BUFx3) drives 66.6 fF at 369.4 ps of slew and its
-load adds 278.7 ps. The ECO's first round started at 13:25 and had not ended when this was written.
+load adds 278.7 ps.
+
+The ECO's first round (13:25 to 14:40 UTC, 12 threads) routed to 0 violations::
+
+    ECO round 1: 195 nets over the slew or capacitance limit on their extracted wires
+    ECO round 1: 76 nets over the slew or capacitance limit after repair keep their new guides
+    ECO round 1: 910 cells changed, 1748 nets with changed pins, 38660 nets to route again
+    STAGE 6_eco_round1 setup WNS -120.7 ps TNS -10618.0 ps, hold WNS 1.3 ps TNS 0.0 ps, 5 slew and 0 capacitance violations
+
+Against the release run's first round (setup -39.9 ps, hold +6.0 ps, 17 slew violations) it leaves fewer
+slew violations and a much worse setup: the repair put in 573 hold buffers (195 there), and the worst
+endpoints are still ``u_axi.wq_entry[3][*]`` from the clamp enable ``u_rail_seq.g_clamp[4].open_q``
+(-110.3 to -120.7 ps on the worst eight). The second round had begun its route when this was written
+(2 nets over a limit after its repair, 125 cells changed).
 
 Not done
 --------

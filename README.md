@@ -176,7 +176,9 @@ Open (each measured miss of the release run is a row of `signoff/pending`):
 - The fixes of 2365a64 (ECO choice, synchronizer flops), 3f51e82 (regfile grid) and f332f01 (last ECO,
   guides of nets over a limit) have not run to the end. A `make signoff` with them (flow files of f332f01)
   gave the slice SIGNOFF PASS again and routed the top with 0 violations (setup -182.7 ps before the ECO,
-  against -92.7 ps in the release run); its ECO was running at this commit (`runs/lpc_top_last_eco.rst`). A whole `make signoff` needs
+  against -92.7 ps in the release run). Its first ECO round left setup at -120.7 ps (clamp enable to
+  `u_axi.wq_entry`), hold +1.3 ps and 5 slew pins; the second round was running at this commit
+  (`runs/lpc_top_last_eco.rst`). A whole `make signoff` needs
   about ten hours on this machine, more than one working session. `make top-vt-case` has not run through make (its stage's bad
   case was run by hand on the release database).
 - The top's constant outputs, unread inputs and clock-domain crossings are listed with their reasons in
