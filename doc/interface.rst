@@ -103,7 +103,8 @@ port               dir  width  reset      meaning
 ``axi_wstrb``      out  16     constant   all ones
 ``axi_wlast``      out  1      constant   1
 ``axi_bvalid``     in   1
-``axi_bready``     out  1      0          1 whenever ``rst_n`` is released
+``axi_bready``     out  1      0          1 from the third ``clk`` edge after ``rst_n``
+                                          rises
 ``axi_bid``        in   7
 ``axi_bresp``      in   2
 ``axi_arvalid``    out  1      0          read address valid
@@ -114,7 +115,8 @@ port               dir  width  reset      meaning
 ``axi_arsize``     out  3      constant   3'b100
 ``axi_arburst``    out  2      constant   2'b01 (INCR)
 ``axi_rvalid``     in   1
-``axi_rready``     out  1      0          1 whenever ``rst_n`` is released
+``axi_rready``     out  1      0          1 from the third ``clk`` edge after ``rst_n``
+                                          rises
 ``axi_rid``        in   7
 ``axi_rdata``      in   128               line
 ``axi_rresp``      in   2
@@ -264,14 +266,16 @@ Other AXI4 signals (lock, cache, protection, QoS, region, user) are not
 ports of the block. Integration ties them at the memory controller to its
 values for normal data access.
 
-* The W beat of a write follows its AW by at least two cycles but may be
-  presented before the AW is accepted, so the memory controller must accept
-  write data ahead of its address. At most four AWs wait for their W beats,
-  and W beats leave at most one every three cycles.
+* W beats keep the order of their AWs. A W beat can be presented before its
+  AW, at most one beat ahead of the AW channel and two ahead of AW
+  acceptance, so the memory controller must accept write data ahead of its
+  address, as AXI4 allows. At most four AWs are presented ahead of the
+  presentation of their W beats, and at most five ahead of their acceptance.
+  W beats leave at most one every three cycles.
 * Read data arrives by ``rid`` in any order, one beat per read.
   ``axi_rlast`` is not checked.
-* ``axi_bready`` and ``axi_rready`` are high whenever ``rst_n`` is released,
-  in every sequencer state.
+* ``axi_bready`` and ``axi_rready`` are 1 from the third ``clk`` edge after
+  ``rst_n`` rises, in every sequencer state.
 * Any nonzero ``rresp`` or ``bresp`` is an error (SLVERR 2'b10, DECERR 2'b11,
   and EXOKAY, which a normal access never receives). A read error answers the
   miss and every operation merged into it with memory error, and the line is
@@ -311,8 +315,10 @@ Transfers across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A transfer is performed at the ``clk`` edge at which the ``clk`` side takes
-the request: a write's command is taken there and a read's fields are
-sampled there. Each side of the port is reset only by its own domain's
+the request. That is the third ``clk`` edge after the second ``reg_clk`` edge
+that samples ``reg_req`` high, or one edge later when the synchronizer
+resolves late. A write's command is taken at that edge and a read's fields
+are sampled there. Each side of the port is reset only by its own domain's
 synchronized reset. The request synchronizer into ``clk`` has no reset, and
 ``rst_n`` can clear the ``clk`` side's acknowledge only once the request has
 fallen, so that reset neither cuts a started acknowledge short nor performs a
@@ -372,7 +378,8 @@ WB_ERR_ADDR_LO and WB_ERR_ADDR_HI of a slice read 0 until that slice has
 recorded a failed line.
 
 CTRL is written with one command bit set. Only bits [4:0] are captured. A
-write that sets more than one of them is ignored as a whole, so no command is
+write with none of them set is no command and clears no sticky bit. A write
+that sets more than one of them is ignored as a whole, so no command is
 taken and no sticky status bit is cleared.
 
 ===  ==========  =========================================================================
@@ -532,10 +539,10 @@ or resource, or states that the order is free.
        restart are answered normally. Updates not yet written back are lost,
        and every record then reads its DRAM value.
    * - unrequested rail loss against AXI transactions
-     - Transactions already issued are completed, with a W for every AW
-       already issued, and their data and responses are discarded.
-       Write-backs not yet issued are dropped. No fill is installed after the
-       loss.
+     - Transactions on the bus, and at most one read and one write-back
+       already taken by the AXI port, are completed, with a W for every AW,
+       and their data and responses are discarded. Other write-backs and line
+       reads are dropped. No fill is installed after the loss.
    * - rail loss during DRAINING, FLUSHING or BIST
      - Treated as an unrequested loss (LOST). BIST is aborted and STATUS[10]
        stays 0.

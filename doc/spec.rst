@@ -54,9 +54,11 @@ and CAS_STATE. A SET replaces one field. A CAS replaces one field only if its
 stored value equals the compare value in the operand. WRITE replaces the whole
 record and computes its parity, and it ignores the parity of the old record,
 so WRITE is the way to repair a record with a parity error. Every change
-rewrites the parity bit. Opcodes 8 to 15 are handled exactly like READ,
-including a miss and its fill, and change nothing. Encodings and operand bits
-are in the interface document.
+rewrites the parity bit. A WRITE, SET or CAS answered done makes the line
+dirty, also when the value stays the same. Other outcomes leave the line as
+it was. Opcodes 8 to 15 are handled exactly like READ, including a miss and
+its fill, and change nothing. Encodings and operand bits are in the interface
+document.
 
 Every operation is answered with one of four statuses:
 
@@ -258,7 +260,11 @@ decoded from the table in cycle 0.
 
 * Miss without a match: an entry is allocated in cycle 1 and the victim way is
   reserved. The victim is the lowest-index way that is empty and unreserved,
-  or else the tree pseudo-LRU way, steered around reserved ways. A dirty
+  or else the tree pseudo-LRU way, steered around reserved ways. At the root
+  the half that the bits point to is taken unless both of its ways are
+  reserved, and within the half the way that the bits point to unless it is
+  reserved. The victim's valid bit is cleared at the allocation, so its old
+  line misses from then on, and after a failed fill the way is empty. A dirty
   victim (read in the same slot) goes to the write-back list, and the line
   read is sent to the top with the entry index as its AXI read slot.
 * Match: the operation joins the entry's queue.
@@ -416,8 +422,9 @@ accepted request has then been answered and its response taken by the west
 port. The flush in FLUSHING is done when every slice's ``flush_busy`` is low,
 looked at only after a 7-cycle guard because ``flush_busy`` rises two cycles
 after ``flush_start``. FLUSHING then waits for the AXI port to be idle and for
-every slice's ``wb_pending`` to be low. In POWERING_OFF the clamps go on
-first, and the clock gates close and ``rail_off_req`` rises only after that.
+every slice's ``wb_pending`` to be low. The clamps go on, the slice clocks
+stop and ``rail_off_req`` rises at the same clock edge, the one that enters
+POWERING_OFF.
 
 In STARTING the slice clocks run, the slice reset is held for
 ``SLICE_RESET_CYCLES`` (8) edges of the gated clock, and the clamps open 2
@@ -452,11 +459,14 @@ POWERING_OFF, OFF and POWERING_ON the sequencer goes to LOST: the router
 stops and STATUS[12] is set. As in every on sequence, the slice reset clears
 the router, the AXI read and write-back queues, the fill state and the top's
 credit counters for the slices. The response queues are not cleared, and
-their responses are still delivered. In LOST the top
+their responses are still delivered. The AR and AW skids are not cleared, so
+at most one read and one write-back that the AXI port had taken but not yet
+presented at the loss are presented after it and completed like the rest.
+In LOST the top
 
-* completes every AXI transaction already issued, with a W for every AW
-  already issued, and discards the read data and write responses,
-* drops write-backs staged but not yet issued and fills not yet delivered,
+* completes every AXI transaction on the bus and in the skids, with a W for
+  every AW, and discards the read data and write responses,
+* drops the other write-backs and line reads and the fills not yet delivered,
 * once the response queues and the west output register are empty, answers
   every ID still set in the outstanding vector with memory error (record 0,
   pointers 0), one ID per cycle.
@@ -630,9 +640,12 @@ ECO, which may give a cell on a failing path its SLVT twin.
 Signals cross between ``clk`` and ``reg_clk`` only through the register
 port's four-phase handshake, with ``lpc_sync`` two-flop synchronizers on the
 request and acknowledge. The address, write data and read data are held
-stable by the handshake and are bounded to one ``clk`` period by a maximum
-delay. ``rail_good`` enters through a two-flop synchronizer. Each such
-exception carries its reason in the constraints.
+stable by the handshake. The address and write data are bounded to 2,000 ps
+(two ``clk`` periods less 352 ps of skew between the request synchronizer and
+the registers that read them), because the ``clk`` side reads them only two
+``clk`` edges after it can first capture the request, and the read data to
+one ``clk`` period. ``rail_good`` enters through a two-flop synchronizer. Each
+such exception carries its reason in the constraints.
 
 In test mode the clamps are held off, the slice clock gates are open and
 ``rail_off_req`` is 0, whatever the sequencer's state. Both rails are on in
