@@ -51,6 +51,7 @@ module lpc_tb;
   localparam int TRAFFIC_HITS  = 1;
   localparam int TRAFFIC_PEAK  = 2;
   localparam int TRAFFIC_MIXED = 3;
+  localparam int TRAFFIC_READS = 4;
 
   // CLOCKS AND RESETS
   real  period_ns = 1.176;
@@ -473,6 +474,7 @@ module lpc_tb;
   int traffic_mode = TRAFFIC_OFF;
   int traffic_slice = 0;
   int traffic_only_slice = -1;  // all traffic to this slice when not negative
+  int traffic_slices = 4;       // hits rotate over slices 0 to traffic_slices - 1
   int traffic_update_pct = 60;
   int traffic_miss_pct = 30;
   logic [35:0] warm_lines [4][$];
@@ -485,16 +487,19 @@ module lpc_tb;
     int slice;
     if (traffic_mode != TRAFFIC_OFF && req_queue.size() < 3) begin
       slice = traffic_slice;
-      traffic_slice = (traffic_slice + 1) % 4;
+      traffic_slice = (traffic_slice + 1) % traffic_slices;
       if (traffic_mode == TRAFFIC_MIXED)
         slice = random_range(0, 3);
       if (traffic_only_slice >= 0)
         slice = traffic_only_slice;
-      if (traffic_mode != TRAFFIC_HITS && chance(traffic_miss_pct) || warm_lines[slice].size() == 0)
+      if (!(traffic_mode inside {TRAFFIC_HITS, TRAFFIC_READS}) && chance(traffic_miss_pct) || warm_lines[slice].size() == 0)
         line = {pool_tags[random_range(0, pool_tags.size() - 1)], 8'(pool_set_base + random_range(0, pool_sets - 1)), 2'(slice)};
       else
         line = warm_lines[slice][random_range(0, warm_lines[slice].size() - 1)];
-      void'(send_random({line, 2'(random_range(0, 3))}, traffic_update_pct));
+      if (traffic_mode == TRAFFIC_READS)
+        void'(send(OP_READ, {line, 2'(random_range(0, 3))}, '0));
+      else
+        void'(send_random({line, 2'(random_range(0, 3))}, traffic_update_pct));
     end
   end
 
@@ -876,10 +881,28 @@ module lpc_tb;
     return mem_aw_seen.exists(line) ? mem_aw_seen[line] : 0;
   endfunction
 
+  // READ hits accepted per 1,000 cycles, rotating over slices 0 to slices - 1
+  task automatic read_hit_rate(input int slices, output longint per_kcycle);
+    longint first;
+    longint window;
+    traffic_slices = slices;
+    traffic_slice = 0;
+    traffic_mode = TRAFFIC_READS;
+    step(200);
+    first = accepted_total;
+    window = 4000;
+    step(int'(window));
+    per_kcycle = (accepted_total - first) * 1000 / window;
+    traffic_mode = TRAFFIC_OFF;
+    wait_quiet();
+    traffic_slices = 4;
+  endtask
+
   // RUN: HITS
   task automatic run_hits();
     logic [35:0] lines [$];
     logic [35:0] line;
+    longint rate;
     int worst;
     int ticket;
     watchdog_cycles = 200000;
@@ -893,6 +916,20 @@ module lpc_tb;
         warm_lines[s].push_back(line);
       end
     warm(lines);
+
+    // HIT RATE ON ONE, TWO AND THREE SLICES
+    read_hit_rate(1, rate);
+    $display("FIGURE slice_ops_per_kcycle %0d", rate);
+    if (rate < 500)
+      fail($sformatf("READ hits to slice 0 alone: %0d accepted per 1,000 cycles, expected 500", rate));
+    read_hit_rate(2, rate);
+    $display("READ hits alternating over slices 0 and 1: %0d accepted per 1,000 cycles", rate);
+    if (rate < 1000)
+      fail($sformatf("READ hits alternating over slices 0 and 1: %0d accepted per 1,000 cycles, expected 1,000", rate));
+    read_hit_rate(3, rate);
+    $display("READ hits rotating over slices 0 to 2: %0d accepted per 1,000 cycles", rate);
+    if (rate < 1000)
+      fail($sformatf("READ hits rotating over slices 0 to 2: %0d accepted per 1,000 cycles, expected 1,000", rate));
 
     // LATENCY OF SINGLE HITS
     worst = 0;
