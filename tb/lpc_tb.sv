@@ -2023,6 +2023,34 @@ module lpc_tb;
     reg_write_cmd(REG_CTRL, CMD_ON);
     reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_2012, "ON clears the rail loss bit and changes nothing else while running");
 
+    // ON WRITTEN IN LOST
+    // The one response waits at the west port, so LOST lasts until coh_rsp_ready rises.
+    wait_quiet();
+    wait_memory_idle();
+    rsp_hold_low = 1'b1;
+    void'(send(OP_READ, rec_of(fresh_line(1, 90), 1), '0));
+    step(60);
+    mark_busy_memerr = 1'b1;
+    rail_auto = 1'b0;
+    rail_good = 1'b0;
+    step(10);
+    rail_good = 1'b1;
+    rail_auto = 1'b1;
+    forbid("the response held over a rail loss keeps the sequencer in LOST");
+    poll_state(S_LOST, 2000, "rail loss with a response held", status);
+    step(200);
+    reg_write_cmd(REG_CTRL, CMD_ON);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_003A, "ON written in LOST clears the rail loss bit");
+    resync_on_accept = 1'b1;
+    allow();
+    rsp_hold_low = 1'b0;
+    wait_answered(5000);
+    wait_ready(10000);
+    poll_state(S_RUNNING, 2000, "restart after ON in LOST", status);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_2012, "running again after ON written in LOST");
+    void'(send(OP_READ, rec_of(warm_lines[1][0], 1), '0));
+    wait_quiet();
+
     // RAIL_GOOD RETURNING IN OFF
     reg_write_cmd(REG_CTRL, CMD_OFF);
     poll_state(S_OFF, 20000, "OFF before rail_good returns", status);
