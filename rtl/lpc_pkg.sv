@@ -10,8 +10,8 @@ package lpc_pkg;
   localparam int SLICES          = 4;
 
   // CREDITS ACROSS THE SLICE BOUNDARY
-  localparam int REQ_CREDITS     = 2;        // slice input buffer entries
-  localparam int RSP_CREDITS     = 2;        // response queue entries per slice, held at the top
+  localparam int REQ_CREDITS     = 4;        // slice input buffer entries
+  localparam int RSP_CREDITS     = 4;        // response queue entries per slice, held at the top
   localparam int RD_CREDITS      = 4;        // line-read queue entries per slice, held at the top
   localparam int WB_CREDITS      = 2;        // write-back staging entries per slice, held at the top
 

@@ -27,18 +27,21 @@ module lpc_rsp_arb
 );
 
   // QUEUES
-  logic [SLICES-1:0][1:0]       count;
-  logic [SLICES-1:0]            head;
-  logic [SLICES-1:0][RSP_W-1:0] entry0;
-  logic [SLICES-1:0][RSP_W-1:0] entry1;
-  logic [SLICES-1:0]            head_valid;
-  logic [SLICES-1:0][RSP_W-1:0] head_data;
-  logic [SLICES-1:0]            grant;
+  // RSP_CREDITS is a power of two, so the pointers wrap by themselves.
+  localparam int PTR_W   = width_for(RSP_CREDITS - 1);
+  localparam int COUNT_W = width_for(RSP_CREDITS);
+
+  logic [SLICES-1:0][COUNT_W-1:0] count;
+  logic [SLICES-1:0][PTR_W-1:0]   head;
+  logic [RSP_W-1:0]               entry [SLICES][RSP_CREDITS];
+  logic [SLICES-1:0]              head_valid;
+  logic [SLICES-1:0][RSP_W-1:0]   head_data;
+  logic [SLICES-1:0]              grant;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      head_valid[s] = count[s] != 2'd0;
-      head_data[s]  = head[s] ? entry1[s] : entry0[s];
+      head_valid[s] = count[s] != '0;
+      head_data[s]  = entry[s][head[s]];
     end
   end
 
@@ -48,21 +51,17 @@ module lpc_rsp_arb
       head  <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        count[s] <= count[s] + 2'(rsp_valid[s]) - 2'(grant[s]);
+        count[s] <= count[s] + COUNT_W'(rsp_valid[s]) - COUNT_W'(grant[s]);
         if (grant[s])
-          head[s] <= ~head[s];
+          head[s] <= head[s] + PTR_W'(1);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (rsp_valid[s]) begin
-        if (head[s] ^ (count[s] == 2'd1))
-          entry1[s] <= rsp_data[s];
-        else
-          entry0[s] <= rsp_data[s];
-      end
+      if (rsp_valid[s])
+        entry[s][PTR_W'(head[s] + count[s])] <= rsp_data[s];
     end
   end
 
@@ -194,7 +193,7 @@ module lpc_rsp_arb
     if (reset_seen_q) begin
       // a slice sends only with a credit, so a full queue never receives
       for (int s = 0; s < SLICES; s++) begin
-        assert (!(rsp_valid[s] && count[s] == 2'd2));
+        assert (!(rsp_valid[s] && count[s] == COUNT_W'(RSP_CREDITS)));
       end
     end
   end
