@@ -418,7 +418,7 @@ module lpc_rail_seq
         stop_err_sticky <= 1'b1;
       else if (cmd_any)
         stop_err_sticky <= 1'b0;
-      if (next_state == LOST)
+      if (loss)
         loss_seen <= 1'b1;
       else if (cmd_on)
         loss_seen <= 1'b0;
