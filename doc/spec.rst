@@ -168,7 +168,10 @@ Sizes
 10                   42,541    38,253               6,795
 ===================  ========  ===================  ======
 
-Each entry costs about 1,020 cells and 230 flops. We set
+Each entry costs about 1,020 cells and 230 flops. These figures are for a
+2-entry input buffer. The built slice has four entries, which adds about 160
+flops (two entries of 78 bits, and one bit more in each of the buffer's
+pointers, its count and the response credit counter). We set
 ``PENDING_ENTRIES`` = 4, the value nearest the plan's estimate of 24,000
 cells. A slice still has 1.5 times the estimate, because the line-state bits (2,048 flops, about
 12,000 cells) and the pseudo-LRU bits (768 flops, about 4,500 cells) are
@@ -179,15 +182,18 @@ A rough mapping of the top's RTL, written into this document at commit
 4266b0c before the top had a synthesis flow, gave about 5,564 flops and
 23,500 ASAP7 cells, against the plan's estimate of 12,000 cells. The mapping
 itself has no run record. The synthesized top at the RTL freeze (commit
-347e525) has 5,670 flops and 26,843 cells (``runs/rtl_freeze.rst``). Most of
-it is storage that the package sizes fix:
+347e525) had 5,670 flops and 26,843 cells (``runs/rtl_freeze.rst``), with two
+request and two response credits per slice. Four of each add 524 flops: 512
+in the response queues and 12 in their pointers and counts and in the router's
+credit counters. Most of the top is storage that the package sizes fix:
 
 =================================================================  =============
 top unit                                                           flops
 =================================================================  =============
 write-back staging (4 slices x ``WB_CREDITS`` x 168 bits)          1,344
 line-read queues (4 slices x ``RD_CREDITS`` x 38 bits)             608
-response queues, west output register and skid                     640
+response queues (4 slices x ``RSP_CREDITS`` x 64 bits)             1,024
+west output register and skid                                      128
 link stages (2 x 288)                                              576
 router (input register, skid, slice queues, outstanding IDs)       about 1,200
 =================================================================  =============
@@ -202,7 +208,7 @@ and issues one operation every two cycles. The first cycle after the slice
 reset is a read slot. The internal reset follows the ``rst_n`` port by one
 cycle, because that port is registered too.
 
-A request enters the boundary register and then a 2-entry input buffer
+A request enters the boundary register and then a 4-entry input buffer
 (``REQ_CREDITS``). When the buffer is empty, the request issues straight from
 the boundary register, so the buffer costs no latency. A fill passes the
 boundary register into a holding register, where it waits for its read slot.
@@ -381,12 +387,37 @@ register, SRAM read, slice response register, response queue at the top,
 west output register. The slice issues from its boundary register in the
 cycle after edge 2. The response can be taken at edge 7, or at edge 8 when
 the request meets a write slot. The limit is 9, which leaves one stage for
-timing repair. Four slices at one operation per two cycles give two
-operations per cycle of hit capacity, and the router accepts one request per
-cycle, so the west port sustains one hit per cycle when the addresses rotate
-over the slices. The bench reports ``hit_latency_cycles`` (at most 9), the
-worst case of its hits, and ``hit_ops_per_kcycle`` (at least 1,000). The
-bench run at commit 9b916b9 measured 8 and 1,000.
+timing repair.
+
+A slice issues in every read slot only while its request and response
+credits come back in time. Counted in edges from the one that takes the
+credit, the two loops are:
+
+========  ==========================================================  =======
+loop      path of the credit                                          cycles
+========  ==========================================================  =======
+request   router output register (n), slice boundary register         6 or 7
+          (n+1), issue and cycle 1, ``req_credit`` (n+3), router
+          ``credit_in`` (n+4) and counter (n+5), next send (n+6)
+response  slice response register (m), top response queue (m+1),      6
+          grant and ``rsp_credit`` (m+2), slice boundary register
+          (m+3) and counter (m+4), next issue, response register
+          loaded again (m+6)
+========  ==========================================================  =======
+
+The request loop takes seven cycles when requests reach the slice in its
+write slot, because the issue waits for the next read slot. The response
+register always loads at the end of a write slot, so edge m+4 starts a read
+slot and that loop stays at six. A loop of k cycles with c credits carries c
+operations per k cycles, so one operation per two cycles needs c of at least
+k/2. With ``REQ_CREDITS`` = ``RSP_CREDITS`` = 4 a slice alone takes one
+operation every two cycles (500 per 1,000 cycles) whatever the phase at which
+its requests arrive. Four slices at that rate give two operations per cycle
+of hit capacity, and the router accepts one request per cycle, so the west
+port sustains one hit per cycle when the addresses rotate over the slices.
+The bench reports ``hit_latency_cycles`` (at most 9), the worst case of its
+hits, and ``hit_ops_per_kcycle`` (at least 1,000). The bench run at commit
+9b916b9 measured 8 and 1,000.
 
 Rail sequence
 -------------
@@ -919,6 +950,11 @@ Departures from the plan
 * The slice clock gates stand in the west strip beside each slice's clock
   pin, not in the north strip with the sequencer, so the four gated trees
   stay short.
+* Each slice has four request and four response credits, and the top's
+  response queue of each slice four entries, where the plan has two. The
+  request loop takes six or seven cycles and the response loop six, so two
+  credits would hold a slice to one operation every three cycles
+  (`Latency and throughput`_).
 * There is no ``lpc_iso_or``, because no slice output is active low.
 * The top has four ``clk`` scan chains, where the plan has two
   (`Scan chains`_).
