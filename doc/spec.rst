@@ -416,8 +416,9 @@ its requests arrive. Four slices at that rate give two operations per cycle
 of hit capacity, and the router accepts one request per cycle, so the west
 port sustains one hit per cycle when the addresses rotate over the slices.
 The bench reports ``hit_latency_cycles`` (at most 9), the worst case of its
-hits, and ``hit_ops_per_kcycle`` (at least 1,000). The bench run at commit
-9b916b9 measured 8 and 1,000.
+hits, ``hit_ops_per_kcycle`` (at least 1,000) and ``slice_ops_per_kcycle``
+(at least 500, every hit on one slice). The bench run at commit 3508d53
+measured 8, 1,000 and 500.
 
 Rail sequence
 -------------
@@ -992,7 +993,10 @@ run            what it checks
 =============  ==============================================================
 hits           Single hits for latency, back-to-back operations on one
                record, every opcode including 8 to 15 on every slice with CAS
-               matches and mismatches, random ``coh_rsp_ready``.
+               matches and mismatches, random ``coh_rsp_ready``. Streams
+               of READ hits to one slice (``slice_ops_per_kcycle``, at
+               least 500), alternating over two slices and rotating over
+               three (1,000 per 1,000 cycles each).
 misses         Victim order of the tree pseudo-LRU in every set of every
                slice, and a flush after it that must write back none of the
                lines that were only read. Merges, evictions of dirty lines
@@ -1025,7 +1029,8 @@ rail           Power-up with ``rail_good`` low, OFF with responses waiting,
                ``rail_off_req`` low, ON, QUIESCE and ``rst_n`` while off.
                Unrequested losses with nothing and with misses outstanding,
                and 12 losses under a hit stream at three points in every
-               slice. ``rail_good`` returning in OFF.
+               slice. A write of ON in a LOST held by an untaken response
+               clears STATUS[12]. ``rail_good`` returning in OFF.
 resets         ``rst_n`` in mid-traffic and across a register transfer.
                Each reset asserted inside a clock period while one gated
                output and the other side of its transfer are up
