@@ -162,8 +162,8 @@ port             dir  width             budget  meaning
 ===============  ===  ================  ======  ==========================================
 ``scan_en``      in   1                 50%     1 shifts every chain
 ``test_mode``    in   1                 50%     1 for every scan operation, 0 in function
-``scan_in``      in   ``SCAN_CHAINS``   50%     chain inputs, 29 chains
-``scan_out``     out  ``SCAN_CHAINS``   50%     chain outputs, 29 chains
+``scan_in``      in   ``SCAN_CHAINS``   50%     chain inputs, 30 chains
+``scan_out``     out  ``SCAN_CHAINS``   50%     chain outputs, 30 chains
 ===============  ===  ================  ======  ==========================================
 
 Supplies

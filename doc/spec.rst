@@ -708,28 +708,29 @@ domain                      S       P       S/P      TTC          time
 ==========================  ======  ======  =======  ===========  ========
 slice, 4 entries (each)     5,423   6       904      1,810,904    18.1 ms
 slice, 10 entries (each)    6,795   6       1,133    2,269,133    22.7 ms
-top ``clk``                 5,564   2       2,782    5,568,782    55.7 ms
-top ``clk``                 5,564   4       1,391    2,785,391    27.9 ms
+top ``clk``                 6,135   2       3,068    6,141,068    61.4 ms
+top ``clk``                 6,135   4       1,534    3,071,534    30.7 ms
+top ``clk``                 6,135   5       1,227    2,457,227    24.6 ms
 top ``reg_clk``             53      1       53       108,053      1.1 ms
 ==========================  ======  ======  =======  ===========  ========
 
-``SLICE_CHAINS`` = 6 keeps a slice chain within the limit over the whole
-range of ``PENDING_ENTRIES``. The top's ``clk`` flops do not fit two chains:
-2,782 flops per chain break the limit and would set the block's scan time at
-56 ms. By the rule ceil(flops / 1,500) the top needs four ``clk`` chains of
-about 1,391 flops, which meet the limit and the target and set the block's
-scan time at about 28 ms. The package therefore sets ``TOP_CLK_CHAINS`` = 4,
-and ``scan_in`` and ``scan_out`` are ``SCAN_CHAINS`` = 29 bits wide. The
-``reg_clk`` side takes one chain.
+The top's ``clk`` count is that of the placed top with four request and
+four response credits per slice. ``SLICE_CHAINS`` = 6 keeps a slice chain
+within the limit over the whole range of ``PENDING_ENTRIES``. The top's
+``clk`` flops fit neither two chains nor four: 1,534 flops a chain break the
+limit and would set the block's scan time at 30.7 ms. By the rule
+ceil(flops / 1,500) the top needs five ``clk`` chains of about 1,227 flops,
+which meet the limit and the target and set the block's scan time at about
+24.6 ms. The package therefore sets ``TOP_CLK_CHAINS`` = 5, and ``scan_in``
+and ``scan_out`` are ``SCAN_CHAINS`` = 30 bits wide. The ``reg_clk`` side
+takes one chain.
 
-The built chains differ a little from these estimates. In the development
-builds recorded at commit d9a521f (``runs/lpc_slice_scan_chains.rst``,
-``runs/lpc_top_scan_chains.rst``) each slice has 5,467 scan flops in chains of
-911 and 912, the four top ``clk`` chains hold 1,402 or 1,403 flops, and the
-``reg_clk`` chain holds 49 flops against the 53 counted from the RTL. The
-synchronizer flops stay off every chain. The scan shift simulation in
-``make signoff`` at 10e1509 shifted the same 29 chains, 49 to 1,403 flops
-long (``runs/lpc_top_signoff.rst``).
+In the development placement of both levels with five top chains
+(``runs/lpc_top_scan_chains.rst``, the top on the placed slice's views), each
+slice has 5,626 scan flops in chains of 937 and 938, the five top ``clk``
+chains hold 1,227 flops each, and the ``reg_clk`` chain holds 49 flops
+against the 53 counted from the RTL. The synchronizer flops stay off every chain. No scan shift
+simulation has run on these 30 chains yet.
 
 Floorplan
 ---------
@@ -957,7 +958,7 @@ Departures from the plan
   credits would hold a slice to one operation every three cycles
   (`Latency and throughput`_).
 * There is no ``lpc_iso_or``, because no slice output is active low.
-* The top has four ``clk`` scan chains, where the plan has two
+* The top has five ``clk`` scan chains, where the plan has two
   (`Scan chains`_).
 * The hit latency is the plan's: edge 7, or edge 8 on a write slot, with the
   slice boundary register as the plan's slice input stage. The bench's worst

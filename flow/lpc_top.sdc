@@ -74,11 +74,11 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   set_input_delay {*}[at_mean_arrival clk] -max [expr {[get_property [get_clocks clk] period] - 5000}] [get_ports scan_en]
 }
 set scan_ports {}
-for {set chain 0} {$chain < 28} {incr chain} {
+for {set chain 0} {$chain < 29} {incr chain} {
   lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 port_budget $scan_ports clk 50
-port_budget {scan_in[28] scan_out[28]} reg_clk 50
+port_budget {scan_in[29] scan_out[29]} reg_clk 50
 
 # ASYNCHRONOUS INPUTS
 # rst_n and reg_rst_n are asserted asynchronously and released through two-flop synchronizers, and

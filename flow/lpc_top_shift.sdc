@@ -42,8 +42,8 @@ set_load 10 [all_outputs]
 # Half of the shift period outside the block on every port, counted from the mean clock arrival.
 set clk_outside [at_mean_arrival clk]
 set reg_outside [at_mean_arrival reg_clk]
-set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[28]}]
-set reg_outputs [get_ports {reg_ack reg_rdata* scan_out[28]}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[29]}]
+set reg_outputs [get_ports {reg_ack reg_rdata* scan_out[29]}]
 set async_inputs [get_ports {clk reg_clk rst_n reg_rst_n rail_good test_mode}]
 set clk_inputs {}
 foreach port [all_inputs] {

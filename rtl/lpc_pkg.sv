@@ -17,7 +17,7 @@ package lpc_pkg;
 
   // SCAN
   localparam int SLICE_CHAINS    = 6;
-  localparam int TOP_CLK_CHAINS  = 4;
+  localparam int TOP_CLK_CHAINS  = 5;
   localparam int TOP_REG_CHAINS  = 1;
   localparam int SCAN_CHAINS     = SLICES * SLICE_CHAINS + TOP_CLK_CHAINS + TOP_REG_CHAINS;
 

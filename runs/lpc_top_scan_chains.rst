@@ -88,3 +88,36 @@ chain 24, and the check fails it as ``make top-check-case`` requires::
     chains_report    FAIL  chains.tsv differs from the layout: 24 25 28
 
 Not checked here: that the chains shift. The scan shift simulation on the final netlists does that.
+
+Five clk chains for four credits
+--------------------------------
+
+Four request and four response credits per slice add 528 flops at the top (the response queues and their
+pointers, and the router's credit counters). The placement of the top with four chains on the placed
+slice's views (``make top-place`` with ``TOP_SLICE_VIEWS=build/lpc_slice/views_placed``) stitched::
+
+    CHAINS 24:1533 25:1534 26:1534 27:1534 28:49
+
+which breaks the 1,500-flop limit and puts the scan time at 30.7 ms, over the 30 ms target. By the
+specification's rule ceil(flops / 1,500) the top now has five ``clk`` chains (``TOP_CLK_CHAINS`` = 5,
+``SCAN_CHAINS`` = 30). The reg_clk chain moves to index 29, and the SDCs, the floorplan's pin list, the
+stitching plan, the check's targets and its bad case follow. The slice's synthesized netlist does not
+change with the package's chain count: the slice synthesis of the new package was byte-identical to the
+one before, so no slice stage after synthesis ran again.
+
+Run in a scratch clone with the change (top synthesis to placement, 4 threads, on the placed slice's
+views), ``make top-check top-check-case``::
+
+    chains_length    pass  lengths 24:1227 25:1227 26:1227 27:1227 28:1227 29:49, clk chains within 0, longest 1227 of at most 1500
+    chains_cover     pass  6184 flops on chains, 0 scan flops on none , 0 on several
+    chains_domains   pass  24 to 28 on clk, 29 on reg_clk
+    27 passed, 0 failed
+    top: the check fails tests/cases/top_floorplan_bad.tcl as it should
+    top: the check fails tests/cases/top_chains_bad.tcl as it should
+
+The bad case now moves a flop of chain 29 into chain 24::
+
+    chains_length    FAIL  lengths 24:1228 25:1224 26:1227 27:1227 28:1227 29:48, clk chains within 4, longest 1228 of at most 1500
+
+The slice's floorplan check on the same placed slice reads chains of 937 and 938 flops (5,626 scan flops).
+The chains of a final netlist have not been shifted in simulation yet.

@@ -12,7 +12,7 @@ set target_pad_half    8.0
 set target_top_layer   M7
 set target_upper_grid  {M7 M8 M9}
 set target_row_density 0.60      ;# standard cells and taps over the row area
-set target_chains      {24 clk 25 clk 26 clk 27 clk 28 reg_clk}
+set target_chains      {24 clk 25 clk 26 clk 27 clk 28 clk 29 reg_clk}
 set target_chain_max   1500      ;# flops a chain
 set target_sides {
   coh_*          west
@@ -439,7 +439,7 @@ result layers [expr {![llength $high] && ![llength $blocked] && !$routed_high}] 
 
 # SCAN CHAINS
 # Traced from each of the top's scan_in ports through buffers to the next SI and on to scan_out. The
-# clk flops share four chains of equal length within one flop, and the reg_clk flops take one.
+# clk flops share five chains of equal length within one flop, and the reg_clk flops take one.
 # SI pins and output ports reached from a net through buffers and inverters
 proc follows {net} {
   set found {}
@@ -564,7 +564,7 @@ foreach {index clock} $target_chains {
   if {[dict keys $clocks] ne $clock} { lappend mixed "$index on [dict keys $clocks]" }
 }
 result chains_domains [expr {![llength $mixed]}] \
-  [expr {[llength $mixed] ? [join $mixed ", "] : "24 to 27 on clk, 28 on reg_clk"}]
+  [expr {[llength $mixed] ? [join $mixed ", "] : "24 to 28 on clk, 29 on reg_clk"}]
 
 # the chain report that the shift simulation reads
 set report_file $build/reports/chains.tsv

@@ -111,8 +111,8 @@ module lpc_tb;
   logic         rail_good = 1'b1;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [28:0]  scan_in = '0;
-  logic [28:0]  scan_out;
+  logic [29:0]  scan_in = '0;
+  logic [29:0]  scan_out;
 
   lpc_top dut (.*);
 

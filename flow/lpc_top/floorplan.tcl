@@ -244,7 +244,7 @@ for {set slice 0} {$slice < 4} {incr slice} {
 
 # north: test controls and the top's own chains west of the link bus, register port and rail control east of it
 set top_chains {}
-for {set chain 24} {$chain < 29} {incr chain} { lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]" }
+for {set chain 24} {$chain < 30} {incr chain} { lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]" }
 place_edge [concat {test_mode scan_en} $top_chains] north M5 1.0 [expr {$link_from - 1.0}]
 place_edge [port_names reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* rail_*] north M5 \
   [expr {$link_to + 1.0}] [expr {$die_width - 1.0}]

@@ -85,7 +85,7 @@ proc placed_order {insts} {
   return $sorted
 }
 
-set chain_plan {clk {24 25 26 27} reg_clk {28}}
+set chain_plan {clk {24 25 26 27 28} reg_clk {29}}
 set chains {}
 dict for {clock indices} $chain_plan {
   set parts [llength $indices]

@@ -1,5 +1,5 @@
 # Bad chains for scripts/check_top_floorplan.tcl: three flops dropped from chain 25, and a reg_clk flop
-# of chain 28 moved into chain 24. The check must fail on chains_length, chains_cover, chains_domains and
+# of chain 29 moved into chain 24. The check must fail on chains_length, chains_cover, chains_domains and
 # chains_report.
 set block [ord::get_db_block]
 
@@ -32,8 +32,8 @@ foreach name [lrange $flops 9 11] {
   move_si $dropped [[$dropped findITerm QN] getNet]
 }
 
-# the tenth flop of chain 28 goes between the tenth and eleventh of chain 24
-set flops [chain_flops 28]
+# the tenth flop of chain 29 goes between the tenth and eleventh of chain 24
+set flops [chain_flops 29]
 set moved [flop [lindex $flops 9]]
 move_si [flop [lindex $flops 10]] [[$moved findITerm SI] getNet]
 set after [flop [lindex [chain_flops 24] 10]]
