@@ -6,9 +6,11 @@ Concrete cases were worked through the architecture plan against the
 requirements before any design work, and they showed faults 1 to 13. Cases 14
 to 19 came from a second review of the plan, not from the derivation of the
 specification. Case 20 was found in the RTL while its crossings were listed.
-The tables below are the record of these cases. Each is fixed in the
-specification. Sizes and margins quoted in the fixes are derived in
-`Specification <spec.rst>`__.
+Case 21 was found by a bench measurement of one slice's rate, and cases 22 to
+24 came from a review of its fix, four credits a slice, against the
+requirements and the specification. The tables below are the record of these
+cases. Each is fixed in the specification. Sizes and margins quoted in the
+fixes are derived in `Specification <spec.rst>`__.
 
 A bench run named below is one of the runs of ``tb/lpc_tb.sv``. The bench
 runs were taken at commit 9b916b9 with
@@ -171,4 +173,25 @@ no.  severity  failing case                                                fix  
                transfer could leave them disagreeing, with an acknowledge  is performed during the reset.                      passes with and without that delay
                carrying stale read data or a second acknowledge after the                                                      (``runs/reg_port_reset.rst``).
                reset.
+21   high      One slice took one operation every three cycles: READ hits  Four request and four response credits per slice,   Bench run hits: READ hits to one slice
+               back to back to slice 0 were accepted at 333 per 1,000      with a 4-entry input buffer in the slice and        (``slice_ops_per_kcycle``, at least 500) and alternating
+               cycles, 625 when they alternate over two slices and 875     4-entry response queues at the top.                 over two and three slices (1,000 per 1,000 cycles). The
+               over three. Both credit loops across the slice boundary                                                         run failed on the RTL with two credits and passes with
+               take six cycles and held two credits.                                                                           four (500, 1,000, 1,000).
+22   medium    With four credits the top has 6,135 clk scan flops, so      Five clk chains (``TOP_CLK_CHAINS`` = 5,            ``make top-check`` and CI: five clk chains of 1,227 flops
+               four clk chains hold 1,534 flops, over the 1,500-flop       ``SCAN_CHAINS`` = 30).                              and the reg_clk chain of 49 on the placed top
+               limit, and the scan time grows to 30.7 ms against 30 ms.                                                        (``runs/lpc_top_scan_chains.rst``).
+23   low       The derivation of the credit loops gave seven cycles for    Derivation corrected: the request loop takes six    Bench run hits: hits alternating over slices 0 and 1 at
+               the request loop and six for the response loop, which       cycles after a credit's first trip, the response    1,000 per 1,000 cycles, which passes.
+               would allow three response credits. A response of the       loop six to eight. Four response credits are the
+               second of two slices that load their response registers in  least that keeps the pair at one operation every
+               the same cycle is granted one cycle later, so its credit    two cycles each.
+               misses the next read slot and that loop takes eight
+               cycles. With three response credits two alternating slices
+               would take 750 hits per 1,000 cycles.
+24   medium    On a loss that the block did not request, the top's         None in the design. The integration notes require   Integration notes, board regulator. No run covers a loss
+               response queues take the collapsing slice's unclamped       ``rail_good`` to fall at least four clk cycles      with the rail already gone: the rail-off simulation forces
+               outputs until the clamps go on, and they are not cleared    before ``VDD_PC`` leaves its range, which covers    the slice outputs unknown only after a requested OFF.
+               in LOST, so a wrong response could reach the coherence      the synchronizer and the clamp enable.
+               engine.
 ===  ========  ==========================================================  ==================================================  ==========================================================

@@ -184,8 +184,8 @@ A rough mapping of the top's RTL, written into this document at commit
 itself has no run record. The synthesized top at the RTL freeze (commit
 347e525) had 5,670 flops and 26,843 cells (``runs/rtl_freeze.rst``), with two
 request and two response credits per slice. Four of each add 524 flops: 512
-in the response queues and 12 in their pointers and counts and in the router's
-credit counters. Most of the top is storage that the package sizes fix:
+in the response queues, 8 in their head pointers and counts and 4 in the
+router's credit counters. Most of the top is storage that the package sizes fix:
 
 =================================================================  =============
 top unit                                                           flops
@@ -396,23 +396,29 @@ credit, the two loops are:
 ========  ==========================================================  =======
 loop      path of the credit                                          cycles
 ========  ==========================================================  =======
-request   router output register (n), slice boundary register         6 or 7
+request   router output register (n), slice boundary register         6 (7)
           (n+1), issue and cycle 1, ``req_credit`` (n+3), router
           ``credit_in`` (n+4) and counter (n+5), next send (n+6)
-response  slice response register (m), top response queue (m+1),      6
+response  slice response register (m), top response queue (m+1),      6 to 8
           grant and ``rsp_credit`` (m+2), slice boundary register
           (m+3) and counter (m+4), next issue, response register
           loaded again (m+6)
 ========  ==========================================================  =======
 
-The request loop takes seven cycles when requests reach the slice in its
-write slot, because the issue waits for the next read slot. The response
-register always loads at the end of a write slot, so edge m+4 starts a read
-slot and that loop stays at six. A loop of k cycles with c credits carries c
-operations per k cycles, so one operation per two cycles needs c of at least
-k/2. With ``REQ_CREDITS`` = ``RSP_CREDITS`` = 4 a slice alone takes one
-operation every two cycles (500 per 1,000 cycles) whatever the phase at which
-its requests arrive. Four slices at that rate give two operations per cycle
+A request that reaches the slice in its write slot issues one cycle later, so
+its credit takes seven cycles. The credit then comes back in step with the
+read slots, and every later trip takes six. The response register always
+loads at the end of a write slot, so a response granted at once frees its
+credit in time for the read slot at m+4. When two slices load their response
+registers in the same cycle, the second is granted one cycle later and its
+credit misses that read slot, so its loop takes eight cycles. A loop of k
+cycles with c credits carries c operations per k cycles, so one operation per
+two cycles needs c of at least k/2: three request credits and four response
+credits. We set ``REQ_CREDITS`` = ``RSP_CREDITS`` = 4, so a slice alone takes
+one operation every two cycles (500 per 1,000 cycles) whatever the phase at
+which its requests arrive, and two slices that alternate do so as well. Fewer
+than four response credits would hold the second slice of such a pair to
+three operations per eight cycles. Four slices at that rate give two operations per cycle
 of hit capacity, and the router accepts one request per cycle, so the west
 port sustains one hit per cycle when the addresses rotate over the slices.
 The bench reports ``hit_latency_cycles`` (at most 9), the worst case of its
@@ -954,8 +960,8 @@ Departures from the plan
   stay short.
 * Each slice has four request and four response credits, and the top's
   response queue of each slice four entries, where the plan has two. The
-  request loop takes six or seven cycles and the response loop six, so two
-  credits would hold a slice to one operation every three cycles
+  request loop takes six or seven cycles and the response loop six to eight,
+  so two credits would hold a slice to one operation every three cycles
   (`Latency and throughput`_).
 * There is no ``lpc_iso_or``, because no slice output is active low.
 * The top has five ``clk`` scan chains, where the plan has two
