@@ -38,10 +38,12 @@ bench-seeds: $(CHECKS_CELLS)
 # A core acknowledge that rises while rst_n is asserted must fail reset_edges, a router that reg_rst_n
 # stops must fail the hit stream of reset_min, and a flush retry that waits for the staging register after
 # its slot was taken over must fail the flush bound of the flush run.
-# The last five cases are mutants of sign-off's slice control draw. They also drop the RTL's assertions,
-# as sign-off's mutants do, so that only the bench's own checks can catch them. The slice's wb_pending is
-# read only by the sequencer, where the flush already waits for it, so its case runs the slice's own bench
-# (the extra bench of signoff/lpc_slice.toml).
+# The next five cases are mutants of sign-off's slice control draw, and the last is one of the top's control
+# draw. They also drop the RTL's assertions, as sign-off's mutants do, so that only the bench's own checks
+# can catch them. The slice's wb_pending is read only by the sequencer, where the flush already waits for
+# it, so its case runs the slice's own bench (the extra bench of signoff/lpc_slice.toml).
+# The top's mutant sits in u_slice3 alone, so its edit gives lpc_slice and lpc_plru a parameter for the set
+# whose pseudo-LRU bits take every touch of the slice and sets it on that instance only.
 bench-case: $(CHECKS_CELLS)
 	$(BENCH_RUN) --build $(BENCH_DIR)/case_ack --seeds 1 --runs reset_edges \
 	  --edit tests/cases/reg_ack_during_reset.sed --expect 'raised during rst_n'
@@ -59,6 +61,8 @@ bench-case: $(CHECKS_CELLS)
 	  --edit tests/cases/retry_moves_slot_way.sed --expect 'expected the eviction after two failed writes'
 	$(BENCH_RUN) --build $(BENCH_DIR)/case_wb_pending --extra-bench signoff/lpc_slice.toml \
 	  --edit tests/cases/wb_pending_stuck_low.sed --expect 'wb_pending low while'
+	$(BENCH_RUN) --build $(BENCH_DIR)/case_plru_set84 --seeds 1 --runs misses \
+	  --edit tests/cases/plru_set84_takes_every_touch.sed --expect 'victim after misses in other sets'
 
 # MUTANT PROOFS (outside CI)
 # Each surviving mutant that the bench cannot catch is compared with the RTL it came from, over a scope of

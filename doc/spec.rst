@@ -1006,7 +1006,10 @@ hits           Single hits for latency, back-to-back operations on one
                three (1,000 per 1,000 cycles each).
 misses         Victim order of the tree pseudo-LRU in every set of every
                slice, and a flush after it that must write back none of the
-               lines that were only read. Merges, evictions of dirty lines
+               lines that were only read. The victim of every set again after
+               misses in the other sets of its slice, which must leave its
+               pseudo-LRU bits alone, with one miss per set in ascending and
+               then in descending set order. Merges, evictions of dirty lines
                and reads after write-back with slow writes. A READ held
                behind the write-back of its line, also in each pending
                entry while another line's write is answered around its

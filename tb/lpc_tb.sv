@@ -990,6 +990,7 @@ module lpc_tb;
   // The sets advance one operation at a time together, so that every set sees touches of the others in between.
   bit plru_older_half [4][256];
   bit plru_older_way [4][256][2];
+  logic [35:0] resident [4][256][WAYS];   // line held in each way after the victim order
 
   function automatic void plru_touch(int slice, int set, int way);
     plru_older_half[slice][set] = way < 2;
@@ -1062,6 +1063,7 @@ module lpc_tb;
           evicted[s][set][victim[s][set]] = 1'b1;
           line = fresh_line(s, set);
           clean.push_back(line);
+          resident[s][set][victim[s][set]] = line;
           void'(send(OP_READ, rec_of(line, 0), '0));
           plru_touch(s, set, victim[s][set]);
         end
@@ -1097,6 +1099,92 @@ module lpc_tb;
     wr_delay_max = 30;
   endtask
 
+  // VICTIM AFTER MISSES IN OTHER SETS
+  // An access may change the pseudo-LRU bits of its own set only. Writes to all four ways of every set, the last
+  // to way 2 or 3, leave each set with a dirty victim in way 0 or 1. One miss per set in ascending order then
+  // touches only that half, so a set that also took another set's touch would evict way 2 or 3. A second round
+  // in descending order, whose victims are all in way 2 or 3, covers the first sets of the first round, which
+  // few other misses precede. A flush then leaves every line clean, as the victim order left them.
+  task automatic victim_after_other_sets();
+    logic [35:0] dirty [4][256][WAYS];
+    logic [WAYS-1:0] evicted [4][256];
+    logic [35:0] line;
+    longint took;
+    int order [WAYS];
+    int victim [4][256];
+    string direction;
+    int wrong;
+    int set;
+    int pick;
+    int swap;
+    rd_delay_min = 2;
+    rd_delay_max = 8;
+    wr_delay_min = 2;
+    wr_delay_max = 8;
+
+    // dirty every way, the last in way 2 or 3
+    for (int index = 0; index < 256; index++)
+      for (int s = 0; s < 4; s++) begin
+        order[3] = random_range(2, 3);
+        order[0] = 0;
+        order[1] = 1;
+        order[2] = order[3] == 2 ? 3 : 2;
+        for (int k = 2; k > 0; k--) begin
+          pick = random_range(0, k);
+          swap = order[k];
+          order[k] = order[pick];
+          order[pick] = swap;
+        end
+        for (int k = 0; k < WAYS; k++) begin
+          void'(send(OP_SET_FWD, rec_of(resident[s][index][order[k]], random_range(0, 3)), random32()));
+          plru_touch(s, index, order[k]);
+        end
+        dirty[s][index] = resident[s][index];
+        evicted[s][index] = '0;
+      end
+    wait_quiet();
+
+    // one miss per set, up and then down
+    for (int round = 0; round < 2; round++) begin
+      direction = "ascending";
+      if (round == 1)
+        direction = "descending";
+      for (int index = 0; index < 256; index++) begin
+        set = round == 0 ? index : 255 - index;
+        for (int s = 0; s < 4; s++) begin
+          victim[s][set] = plru_victim(s, set);
+          evicted[s][set][victim[s][set]] = 1'b1;
+          line = fresh_line(s, set);
+          resident[s][set][victim[s][set]] = line;
+          void'(send(OP_READ, rec_of(line, 0), '0));
+          plru_touch(s, set, victim[s][set]);
+        end
+      end
+      wait_quiet();
+      wait_memory_idle();
+      wrong = 0;
+      for (int index = 0; index < 256; index++)
+        for (int s = 0; s < 4; s++)
+          for (int w = 0; w < WAYS; w++)
+            if (aw_count(dirty[s][index][w]) != int'(evicted[s][index][w])) begin
+              wrong++;
+              if (wrong <= 8)
+                fail($sformatf("victim after misses in other sets: slice %0d set %0d way %0d written back %0d times in the %s round, expected way %0d",
+                               s, index, w, aw_count(dirty[s][index][w]), direction, victim[s][index]));
+            end
+      if (wrong != 0)
+        fail($sformatf("victim after misses in other sets: %0d ways written back out of order in the %s round",
+                       wrong, direction));
+    end
+
+    run_flush("flush after the misses in other sets", 0, 200000, took);
+    wait_memory_idle();
+    rd_delay_min = 6;
+    rd_delay_max = 30;
+    wr_delay_min = 6;
+    wr_delay_max = 30;
+  endtask
+
   // RUN: MISSES
   task automatic run_misses();
     logic [35:0] lines [$];
@@ -1107,6 +1195,7 @@ module lpc_tb;
     watchdog_cycles = 300000;
     start_up();
     victim_order();
+    victim_after_other_sets();
 
     // MERGES
     for (int i = 0; i < 16; i++) begin
