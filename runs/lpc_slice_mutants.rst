@@ -610,3 +610,56 @@ message from cycle 117 on. Coverage stayed at 556 of 556 lines and 270 of 270 br
 An extra bench does not count at a release, so there 90 is still a survivor of the control draw, which
 remains above its bar. Not run: the lock check, gate-level simulation and the rest of the slice's
 sign-off, and the top's function set, whose bench is unchanged.
+
+Runs after the credit change
+----------------------------
+
+The slice's function group on the RTL with four request and four response credits and the STATUS[12] fix
+(63f9d83, ``signoff run signoff/lpc_slice.toml --only lock,design,bench,coverage,mutants -j 2``, 1,020 s
+for the mutants) left only the two survivors that are proved equivalent (Proofs of 10 and 93, and 90 at the
+slice's ports, above). No survivor was new, so this level got no new check::
+
+    PASS  bench        15 of 15 items passed, 214 s
+    PASS  coverage     3 of 3 items passed, 216 s
+    PASS  mutants      2 of 2 items passed, 1020 s
+            note: survivor 10 (all): rtl/lpc_pending_table.sv:154: u_flush.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_pending.replay_pick_q
+            note: survivor 93 (control): rtl/lpc_slice.sv:483: bist_we stuck at 1 in 'bist_busy ? bist_we : pipe_tag_we[w]', in the logic of g_sram[2].tag_we
+    all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Mutant 90 was caught by the slice bench in both runs. The draw holds two faults of the pseudo-LRU set decode,
+``g_set[231].selected`` stuck at 0 and ``g_set[163].selected`` stuck at 1, and ``misses`` caught both. At
+this level each sits in all four slices, so the victim order check finds it in one of them. The top's
+mutant 107, the second kind in slice 3 alone, survived, and ``misses`` got a check for it (Mutants of the
+top-level bench, Survivor 107 after the credit change).
+
+The same command with ``-j 3`` at baf2cfd, with that check, gave the same two survivors and the same counts
+(774 s for the mutants). Coverage stayed at 556 of 556 lines and 270 of 270 branches in both runs::
+
+    PASS  bench        15 of 15 items passed, 122 s
+    PASS  coverage     3 of 3 items passed, 162 s
+    PASS  mutants      2 of 2 items passed, 774 s
+    all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Two mutants changed the run that the tool names. 7 was caught by ``stalls`` instead of hanging in
+``resets``, and 109 hung in ``errors`` instead of failing ``misses``. The tool names one run, so we ran 109
+through ``misses`` of the baf2cfd bench by its ``+signoff_mutant=109`` command, and it still fails there with
+``response for ID 11, which is not outstanding``. The two ``make bench-case`` entries on ``misses``
+(``queue_full_from_write_slot.sed`` and ``entry2_answered_by_other_slot.sed``) still fail as they should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+   * - 63f9d83, four credits
+     - 29 of 30 (97%), survivor 10
+     - 19 of 20 (95%), survivor 93
+   * - baf2cfd, victim after misses in other sets
+     - 29 of 30 (97%), survivor 10
+     - 19 of 20 (95%), survivor 93
+
+Not run: the lock check had no lock to compare with (N/A in both runs), and gate-level simulation and the
+rest of the slice's sign-off were not run.

@@ -291,3 +291,80 @@ rail-off netlist simulation is still what shows mutant 102 there. Sign-off still
 Its own proof starts from zeros with every instance cut out (``signoff help function``), which leaves the
 regfile's read register and the slice's reset outside it. The top's mutant check was not run again for
 this, and the bars stand at 29 of 30 and 19 of 20.
+
+Survivor 107 after the credit change
+------------------------------------
+
+On the RTL with four request and four response credits per slice and the STATUS[12] fix (63f9d83), the
+top's function group (``signoff run signoff/lpc_top.toml --only lock,design,bench,coverage,mutants -j 3``)
+passed with one new survivor in the control draw beside 15 and 102::
+
+    PASS  mutants      2 of 2 items passed, 990 s
+            note: survivor 107 (control): rtl/lpc_plru.sv:45: 'touch_set_q == SET_W'(s)' stuck at 1, in the logic of u_slice3.u_plru.g_set[84].selected
+
+With the mutation, set 84 of slice 3 takes the pseudo-LRU update of every access to slice 3. The victim
+order check of ``misses`` interleaves the sets, so set 84 does see the other sets' touches, but each set's
+hits come in a random way order, so the sets' states are unrelated and whether another set's touch moves the
+victim of set 84 is left to chance. At seed 1, which sign-off runs, all four victims of set 84 in slice 3
+came out as the tree predicts. We made the same change by hand in a scratch copy of the RTL, on ``u_slice3``
+alone (``tests/cases/plru_set84_takes_every_touch.sed``), and the bench of 63f9d83 passed ``misses`` at seed
+1 and failed it at seeds 2 and 3::
+
+    ERROR at cycle 21758: victim order: slice 3 set 84 way 3 written back 0 times after miss 2, expected way 3
+
+The new check (``victim_after_other_sets`` in ``misses``, right after the victim order) makes every
+disturbing touch move the victim:
+
+- Writes to all four ways of every set of every slice, in a random order with the last to way 2 or 3,
+  leave every way dirty and every set pointing to way 0 or 1.
+- One miss per set in ascending set order, interleaved over the slices, touches way 0 or 1 of its own set.
+  A set that also took the touch of an earlier set points to way 2 or 3 instead, and the AW address of its
+  eviction shows it.
+- A second round in descending order, whose victims are all in way 2 or 3, covers the first sets of the
+  first round, which few other misses precede. A touch is written one cycle after its access, so the miss
+  just before a set may not yet have reached that set's bits when it reads them.
+- A flush then leaves every line clean, as the victim order left them, so the rest of the run starts as
+  before.
+
+With the new check the case fails at seed 1 in both rounds, and ``make bench-case`` has it::
+
+    ERROR at cycle 32656: victim after misses in other sets: slice 3 set 84 way 1 written back 0 times in the ascending round, expected way 1
+    ERROR at cycle 35744: victim after misses in other sets: slice 3 set 84 way 3 written back 0 times in the descending round, expected way 3
+    bench: the case fails as it should (misses)
+
+To see that it holds for sets at either end of both rounds, a scratch copy gave the fault to set 0 of slice 0,
+set 255 of slice 1, set 1 of slice 2 and set 254 of slice 3, switched on only after the victim order's
+flush so that the model entered the new check in step. ``misses`` failed at seeds 1 and 2 on all four sets,
+in both rounds. The RTL passes ``misses`` at seeds 1 to 3 (``scripts/bench/run_bench.py --runs misses``).
+The run takes 82,065 cycles at seed 1 instead of
+65,271, and 3.0 s in sign-off's bench, whose twelve runs simulated in 14.6 s together.
+
+The top's function group at baf2cfd (``-j 2``, the same command otherwise) caught 107 in ``misses`` with the
+lines above, and left the two survivors that are proved equivalent (Proofs of 15 and 102)::
+
+    PASS  bench        16 of 16 items passed, 200 s
+    PASS  coverage     4 of 4 items passed, 229 s
+    PASS  mutants      2 of 2 items passed, 1344 s
+            note: survivor 15 (all): rtl/lpc_regfile_128x64.sv:13: u_axi.u_wb_hi.ren stuck at 1 at pin ren_in of u_axi.u_wb_hi.u_macro
+            note: survivor 102 (control): rtl/lpc_rail_seq.sv:398: u_rail_seq.clamp_iso_n[10] stuck at 1
+    all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+    control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+   * - 63f9d83, four credits
+     - survivor 15
+     - survivors 102 and 107
+   * - baf2cfd, victim after misses in other sets
+     - 29 of 30 (97%), survivor 15
+     - 19 of 20 (95%), survivor 102
+
+Coverage stays at 100%, now of 1,342 lines and 612 branches. Not run: the other bench runs at more seeds
+(``make bench-seeds``), the ``make bench-case`` entries other than this one and the two on ``misses`` (both
+still fail as they should), gate-level simulation and the rest of the top's sign-off. The lock check had no
+lock to compare with (N/A). The slice's runs at the same commits are in Mutants of the slice, through the top-level
+bench, under Runs after the credit change.

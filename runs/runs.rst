@@ -501,4 +501,9 @@ At 745de76 the bench holds each flush to the specification's bound (`flush_bound
 has four more checks from the slice's control mutants; the top's function set passed there (bench 16 of 16
 items, coverage 100% of 1,344 lines and of 616 branches, mutants 29 of 30 and 19 of 20).
 
+At baf2cfd, on the RTL with four request and four response credits, ``misses`` also checks the victim of
+every set after misses in the other sets of its slice. The top's function set passed there (bench 16 of 16
+items, coverage 100% of 1,342 lines and of 612 branches, mutants 29 of 30 and 19 of 20), and so did the
+slice's (mutants 29 of 30 and 19 of 20).
+
 The RTL freeze and the die outline are in `rtl_freeze <rtl_freeze.rst>`__.
