@@ -11,8 +11,8 @@ models before the slice RTL was written. Both are in ``model/`` and run with Rum
   and memory answers every read and write in any order, with OKAY or SLVERR.
 - ``lpc_pipeline.m`` is the slice pipeline cycle by cycle: read and write slots, issue
   arbitration, the pending table with its match registered in cycle 0, the retry in issue,
-  the response register and the 2-entry response queue at the top with its credits, the
-  fill register, the line-read and write-back senders and the flush walk. Every register
+  the response register and the response queue at the top with its credits (two in the
+  model, four in the design; the queue is as deep as the credits in both), the fill register, the line-read and write-back senders and the flush walk. Every register
   takes its next value from the values before the clock edge, as in the RTL.
 
 A message that a state does not expect is an error in both models (a fill for an entry

@@ -189,7 +189,9 @@ Against the release run's first round (setup -39.9 ps, hold +6.0 ps, 17 slew vio
 slew violations and a much worse setup: the repair put in 573 hold buffers (195 there), and the worst
 endpoints are still ``u_axi.wq_entry[3][*]`` from the clamp enable ``u_rail_seq.g_clamp[4].open_q``
 (-110.3 to -120.7 ps on the worst eight). The second round had begun its route when this was written
-(2 nets over a limit after its repair, 125 cells changed).
+(2 nets over a limit after its repair, 125 cells changed). The machine and its build folder were lost before the
+round ended, so this run has no later figures; the next ``make signoff`` started from an empty build
+folder with a changed RTL (``runs/make_signoff.rst``, sixth clone).
 
 Not done
 --------

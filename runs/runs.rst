@@ -471,7 +471,7 @@ before routing. Area is the placed instance area, macros included.
      - `lpc_top_last_eco <lpc_top_last_eco.rst>`__
    * - lpc_top, the make signoff at f332f01 resumed at 2b8a313 from its global route database
      - 2b8a313 (flow files of f332f01)
-     - ECO round 1 (slice SIGNOFF PASS); before it, after the route: -182.7 ps, TNS -3,481.4 ps, hold -39.3 ps
+     - ECO round 1 (slice SIGNOFF PASS); before it, after the route: -182.7 ps, TNS -3,481.4 ps, hold -39.3 ps; the machine was lost in round 2
      - -120.7
      - -10,618.0
      - +1.3 ps (fast)

@@ -23,6 +23,26 @@ them, the four regfiles in the east strip, and the west and east strips of top l
 layer and the macros; supply straps and fill hidden). The placed top, coloured by unit, is in `doc/images/lpc_top_placed.png`
 (`runs/lpc_outline.rst`).
 
+## Since release 1.0
+
+The RTL has changed since the release for three failing checks, each named in its commit:
+
+- One slice took one operation every three cycles: the bench's hits run measured 333 hits per 1,000
+  cycles on one slice, 625 on two and 875 on three. Both credit loops across the slice boundary take six
+  cycles and held two credits. Each slice now has four request and four response credits, with a 4-entry
+  input buffer and a 4-entry response queue at the top (fd6ba04): 500, 1,000 and 1,000.
+- A CTRL write of ON in LOST did not clear STATUS[12], because the bit was set in every cycle of LOST (the
+  rail run). It is now set on entering LOST only (3508d53).
+- With the larger top, four `clk` scan chains held 1,534 flops, over the 1,500-flop limit (`make top-check`
+  on the placed top). The top now has five `clk` chains and 30 scan ports (f04155c).
+
+A review of the change against the specification added cases 21 to 24 to `doc/design_review.rst`, and the
+bench gained a victim check that catches a new surviving mutant (`runs/lpc_top_mutants.rst`).
+
+**No layout of this RTL has run to the end.** The layout figures of the targets table below are those of
+the release (the RTL before these changes); the function rows give the present RTL where the run column
+says so. SUMMARY_OF_NEW_RUN
+
 ## Release 1.0
 
 Release 1.0 is commit af874f0, tagged `v1.0`. Its figures come from `make signoff` in a clean clone of that
@@ -60,12 +80,13 @@ typical-only (derated by 10%), so every timing and power figure is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit latency, one hit without contention | at most 9 cycles | 8 | release (top sign-off, bench) |
-| hit throughput, sustained stream over the slices | at least 1,000 per 1,000 cycles | 1,000 | release |
-| bench runs (12, from the specification) | all pass | 12 of 12; at seeds 1 to 12 too | release; seeds: `make bench-seeds` at 745de76 |
-| mutants, top level | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; survivors 15 and 102 proved equivalent to the RTL by k-induction (102 under two stated assumptions) | release; proofs by `make mutant-proofs` (`runs/lpc_top_mutants.rst`) |
-| mutants, slice level | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 by the design's own bench (survivors 10 and 93 proved equivalent at the slice's outputs, 90 caught only by the slice's own bench) | release; proofs by `make mutant-proofs` (`runs/lpc_slice_mutants.rst`) |
-| coverage, lines and branches | 90% | top 100% (1,344) and 100% (616), one exclusion of 2 points (the rail sequencer's unused state codes); slice 100% (556) and 100% (270) | release |
+| hit latency, one hit without contention | at most 9 cycles | 8 | 1d8e712 (`make bench`); release (top sign-off, bench) |
+| hit throughput, sustained stream over the slices | at least 1,000 per 1,000 cycles | 1,000 | 1d8e712 (`make bench`); release |
+| slice throughput, every hit on one slice | at least 500 per 1,000 cycles | 500; 1,000 alternating over two slices and rotating over three | 1d8e712 (`make bench`); 333 on the release RTL |
+| bench runs (12, from the specification) | all pass | 12 of 12; at seeds 1 to 12 too (release RTL) | 1d8e712 (`make bench`), release; seeds: `make bench-seeds` at 745de76 |
+| mutants, top level | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; survivors 15 and 102 proved equivalent to the RTL by k-induction (102 under two stated assumptions) | function run at 950f3b1 and in the release; proofs by `make mutant-proofs` at 3508d53 (`runs/lpc_top_mutants.rst`) |
+| mutants, slice level | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 by the design's own bench (survivors 10 and 93 proved equivalent at the slice's outputs, 90 caught only by the slice's own bench) | slice function run at 950f3b1 and in the release; proofs by `make mutant-proofs` at 3508d53 (`runs/lpc_slice_mutants.rst`) |
+| coverage, lines and branches | 90% | top 100% (1,342) and 100% (612), one exclusion of 2 points (the rail sequencer's unused state codes); slice 100% (556) and 100% (270) | function runs at 950f3b1; release: top 1,344 and 616 |
 | function, structure, crossings, equivalence to RTL and synthesis, gate simulation (synthesized and final netlists) | pass | pass at both levels | release |
 | slice setup slack, func, SS / TT / FF | at least 0 | +20.0 / +203.2 / +267.2 ps | release |
 | slice hold slack, SS / TT / FF | at least 0 | +5.1 / +4.0 / +4.4 ps | release |
@@ -84,8 +105,8 @@ typical-only (derated by 10%), so every timing and power figure is an estimate.
 | top static IR, VDD / VSS / VDD_PC | at most 1.8% | 1.497% / 1.721% / 1.589% | release |
 | flat static IR at 1.25 times the peak power, VDD / VDD_PC / VSS | at most 3% | 1.871% / 2.206% / 2.393% (estimate: SRAM and regfile currents from the specification) | release, `ir-maps` |
 | top power at TT, workload | | 200.73 mW (slices at 39.96 mW each; regfiles estimate) | release |
-| scan chains | one domain each, at most 1,500 flops | 24 slice chains of 911 (6 a slice), top clk 1,402 to 1,403, reg_clk 49 | `make slice-ci`, `make top-check`, CI |
-| scan shift simulation, 29 chains | every pattern out equal | **fail before any shift**: 2 scan flops of the top netlist in no chain (`u_reg_port.u_req_sync`) | release, `scan-sim` |
+| scan chains | one domain each, at most 1,500 flops | 24 slice chains of 937 to 938 (6 a slice), top clk 5 of 1,227, reg_clk 49 | placed slice and top at f04155c (`make slice-check`, `make top-check`), CI |
+| scan shift simulation, every chain | every pattern out equal | **fail before any shift** on the release netlist (29 chains): 2 scan flops of the top netlist in no chain (`u_reg_port.u_req_sync`) | release, `scan-sim` |
 | four-state reset simulation (Icarus) | no control output unknown | pass on the RTL and the synthesized top (slices as RTL), both resets and each alone | release, `reset-sim` |
 | rail-off netlist simulation | no always-on bit unknown, no update lost | pass: 4,180 requests answered, 0 mismatches, 0 cycles with unknown always-on state, 0 link errors | release, `rail-off-sim` |
 | memory BIST in netlist simulation, 36 SRAMs | pass | pass | release, `bist-sim` |
@@ -94,7 +115,7 @@ typical-only (derated by 10%), so every timing and power figure is an estimate.
 | flat timing across the hierarchy, func and shift at SS and FF | pass | **fail at func SS**: setup -12.5 ps (hold +6.6 ps); func FF +172.4 / +4.4 ps, shift SS +889.7 / +6.6 ps, shift FF +1,013.2 / +4.4 ps (setup / hold) | release, `flat-timing` |
 | slice cells (sign-off bar 1.5 x 48,000) | 72,000 | 37,375 synthesized, 42,170 placed | release |
 | top cells (sign-off bar 1.5 x 24,000) | 36,000 | 26,984 synthesized, 24,815 placed (buffers and ties aside) | release |
-| slice starting utilization, aspect ratio | 53%, at most 1.5 | 53.0%, 1.44 | `make slice-floorplan` |
+| slice starting utilization, aspect ratio | 53%, at most 1.5 | 53.4%, 1.44 | `make slice-check` at f04155c |
 | die area (outline of the RTL freeze) | slice at most 22,170 um2, top at most 122,300 um2 | slice 178.470 x 124.200 um (22,166 um2), top 216.000 x 566.190 um (122,297 um2) | release |
 
 ### Hand-off views
@@ -119,7 +140,8 @@ should (`runs/release_1_0.rst`). Nothing of it is committed.
 
 RTL freeze: the RTL is frozen at commit 347e525 (`runs/rtl_freeze.rst`). A later RTL change needs a reason
 from a report or a failing test, named in its commit. Since then the register port's synchronizers take
-only their own domain's reset (976c773, `runs/reg_port_reset.rst`).
+only their own domain's reset (976c773, `runs/reg_port_reset.rst`), and since the release the slice
+credits, STATUS[12] and the top's scan chains have changed (fd6ba04, 3508d53, f04155c; see above).
 
 `make signoff` from a clean checkout (`runs/make_signoff.rst`) has run to the end four times: twice in the
 earlier outline (10e1509 and c5fd8d5), and in the present outline at 9776bec (stopped after the top's first
@@ -129,7 +151,7 @@ is not signed off.
 Closed:
 - the specification, interface and review table (item 10, the link slew, stays open with the top's slew);
   the Murphi protocol models (`make model`);
-- the full RTL of both levels with synchronous resets everywhere but the synchronizer flops, and 29 scan
+- the full RTL of both levels with synchronous resets everywhere but the synchronizer flops, and 30 scan
   ports; the self-checking testbench (12 runs) and the slice's own bench; coverage at 100% with one stated
   exclusion; mutants over both bars at both levels, with the four survivors proved equivalent at their
   outputs (`make mutant-proofs`) and slice mutant 90 caught by the slice's bench;
@@ -151,9 +173,27 @@ Closed:
 - the project's own scan shift, four-state reset, rail-off, BIST, clamp and cell checks, flat timing and IR
   maps, each shown failing on a case under `tests/cases`;
 - `make handoff` with its read-back and its bad case, run on the release build, and the integration notes
-  (`doc/integration.rst`).
+  (`doc/integration.rst`);
+- one slice at one operation every two cycles and STATUS[12] cleared by ON in LOST, in the RTL and the
+  bench (`make bench` and the function runs at 950f3b1); five `clk` chains at the top, checked on the
+  placed design;
+- the documents' statements on W beats against AWs, the AXI skids on an unrequested loss, the edge that
+  enters POWERING_OFF, the register port's transfer bounds and edge, and the victim rules;
+- the top's pending slew row keyed to the slew items alone, so that a capacitance, fanout or port-buffer
+  miss fails the run.
 
 Open (each measured miss of the release run is a row of `signoff/pending`):
+- The layout of the present RTL: no `make signoff` of it has run to the end, so neither level is signed
+  off on it, and the pending rows are those of the release run. NEW_RUN_STATE
+- The specification's flush bound with all four slices flushing at once: a scratch run of the bench (not
+  committed) with 256 dirty lines in every slice kept the flush busy for at least 3,010 cycles, where the bound with the
+  longest write round trip seen elsewhere (68 cycles) gives 2,160. The write channel sends one W beat
+  every three cycles for the whole block, and the time a write-back waits in a slice's staging register
+  counts in neither term of the bound. The bench's own flush check (its longest round trip, 174 cycles,
+  gives 3,856) does not catch it. Not yet mended in the specification or the design.
+- Design review case 24: on a loss that the block did not request, the top's response queues can take
+  unclamped slice outputs until the clamps close. The integration notes' timing of `rail_good` covers it;
+  no run simulates a loss with the rail already gone.
 - Top setup at func SS: -9.7 ps on 9 endpoints and -12.5 ps at `axi_wvalid` (sign-off's extraction; the
   flow's own read -38.3 ps). The ECO's third round took the flow's figure to -30.6 ps but left 6 router
   violations, and was not taken. Flat timing fails on the same output path. The last ECO (f332f01), run
