@@ -434,3 +434,29 @@ stopped, as the M7 regions once hung when they reached the slices' edges. Giving
 regfiles alone is the next step, to be judged at global route. A net between two pins in the column is therefore cheapest over the slice on
 M7, through the channels, although that is three to five times its length. Relieving it needs vertical
 room beside the regfiles or fewer nets through there; no fix has been tried.
+
+Sixth clone: four credits, STATUS[12] and five top chains (from 55fcdbd)
+------------------------------------------------------------------------
+
+The build folder of the fifth clone (``runs/lpc_top_last_eco.rst``) was lost with its machine. ``make
+signoff`` started again in a new clone with an empty build folder, at a local commit (55fcdbd, not on
+main) that held only the package's four request and four response credits and the top's response queues
+of that depth, so that the slice's three hours could start while the tests and the rest of the change
+were written. The slice's files of that commit equal those of fd6ba04 on main. The clone was brought to
+main three times while the slice's layout ran, each time before any stage that reads the changed files
+had started: to 63f9d83 (STATUS[12], the bench, the documents), to f80aba7 (five top ``clk`` chains,
+``TOP_CLK_CHAINS`` = 5 in the package) and to 1d8e712 (the bench's new victim check). The package's
+chain count is read by the slice's synthesis only. That synthesis was run again in the clone at once,
+and its netlist was byte-identical to the one being laid out, so every later slice stage kept its stamp.
+The top's synthesis of the first group (``top-synth``, old RTL) is repeated by ``top-final``, whose
+stamp sees the new RTL.
+
+Slice, at 12 threads (``build/lpc_slice/logs/*.time``): synthesis 64 s, floorplan 12 s (53.4% of the
+fixed core, 53.0% at the freeze), grid 9 s, scan 11 s, placement 199 s, stitching 39 s, legalization
+47 s, tree 433 s, global route 265 s, detailed route 5,784 s (0 violations), fill 79 s. After the route,
+on the flow's extraction::
+
+    eco_round1_routed: setup WNS 41.3 ps, TNS 0.0 ps, hold WNS -5.3 ps, TNS -5.3 ps, 46489 instances without fillers, 12941 um2 of instances
+
+The ECO's first round put in 750 hold buffers and 10 repair buffers (2,083 cells changed) and routes
+43,254 nets again.

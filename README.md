@@ -41,7 +41,8 @@ bench gained a victim check that catches a new surviving mutant (`runs/lpc_top_m
 
 **No layout of this RTL has run to the end.** The layout figures of the targets table below are those of
 the release (the RTL before these changes); the function rows give the present RTL where the run column
-says so. SUMMARY_OF_NEW_RUN
+says so.
+A `make signoff` of this RTL from an empty build folder is running (`runs/make_signoff.rst`, sixth clone).
 
 ## Release 1.0
 
@@ -184,7 +185,8 @@ Closed:
 
 Open (each measured miss of the release run is a row of `signoff/pending`):
 - The layout of the present RTL: no `make signoff` of it has run to the end, so neither level is signed
-  off on it, and the pending rows are those of the release run. NEW_RUN_STATE
+  off on it, and the pending rows are those of the release run.
+  The `make signoff` of it that is running is recorded in `runs/make_signoff.rst` (sixth clone).
 - The specification's flush bound with all four slices flushing at once: a scratch run of the bench (not
   committed) with 256 dirty lines in every slice kept the flush busy for at least 3,010 cycles, where the bound with the
   longest write round trip seen elsewhere (68 cycles) gives 2,160. The write channel sends one W beat
