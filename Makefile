@@ -36,8 +36,9 @@ bench-seeds: $(CHECKS_CELLS)
 	$(BENCH_RUN) --build $(BENCH_DIR)/seeds --seeds $(BENCH_SEEDS)
 
 # A core acknowledge that rises while rst_n is asserted must fail reset_edges, a router that reg_rst_n
-# stops must fail the hit stream of reset_min, and a flush retry that waits for the staging register after
-# its slot was taken over must fail the flush bound of the flush run.
+# stops must fail the hit stream of reset_min, a flush retry that waits for the staging register after
+# its slot was taken over must fail the flush bound of the flush run, and so must the flush of 256 lines in
+# every slice when the write channel sends one W beat every five cycles instead of three.
 # The next five cases are mutants of sign-off's slice control draw, and the last is one of the top's control
 # draw. They also drop the RTL's assertions, as sign-off's mutants do, so that only the bench's own checks
 # can catch them. The slice's wb_pending is read only by the sequencer, where the flush already waits for
@@ -51,6 +52,8 @@ bench-case: $(CHECKS_CELLS)
 	  --edit tests/cases/router_stopped_by_reg_reset.sed --expect 'of a hit stream during reg_rst_n'
 	$(BENCH_RUN) --build $(BENCH_DIR)/case_flush_retry --seeds 1 --runs flush \
 	  --edit tests/cases/flush_retry_waits_for_staging.sed --expect 'taken over at its start'
+	$(BENCH_RUN) --build $(BENCH_DIR)/case_write_beat --seeds 1 --runs flush \
+	  --edit tests/cases/write_beat_every_five_cycles.sed --expect 'flush of 256 lines in every slice was busy'
 	$(BENCH_RUN) --build $(BENCH_DIR)/case_entry2_answer --seeds 1 --runs misses \
 	  --edit tests/cases/entry2_answered_by_other_slot.sed --expect 'while its write-back is outstanding'
 	$(BENCH_RUN) --build $(BENCH_DIR)/case_queue_full --seeds 1 --runs misses \

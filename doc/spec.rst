@@ -354,12 +354,42 @@ Flush steps rank above new operations, so a slice takes no new operation
 while its retries and its walk run, at least 512 cycles. The walk loses read
 slots only to the fills and replays of entries allocated before it started,
 at most ``PENDING_ENTRIES`` x (2 + ``PENDING_OPS``) = 24 slots. A flush that
-finds no failed slot has nothing to retry, so it ends within
+finds no failed slot has nothing to retry, and its steps take
+2 x (256 + D + 24) = 560 + 2 x D cycles, where D is the number of lines that
+the walk writes back.
 
-``2 x (256 + D + 24) + ceil(D / WB_SLOTS) x L = 560 + 2 x D + ceil(D / 16) x L`` cycles,
+A step that writes back can also wait, while the staging register is full or
+every slot is busy, and after the walk the flush waits for its recorded slots.
+The staging register empties only as the top takes the slice's write-backs.
+The top takes them from the four slices in turn onto one write channel, which
+sends at most one line every three cycles, so when several slices write back
+at once the channel sets the pace for all of them. The flush ends within
 
-where D is the number of lines that the walk writes back and L is the longest
-time from a write-back leaving the slice to its response returning to it.
+``560 + 2 x D + 3 x N + ceil(D / WB_SLOTS) x (L + 10)`` cycles,
+
+where:
+
+* N is the number of lines that the write channel sends, for every slice,
+  while the flush waits. The lines sent from the flush start to its end bound
+  it.
+* L is the longest time from a W beat to its B response at the AXI port. The
+  10 cycles are the top's own, five from a write-back step to its W beat and
+  five from the B response until the slot can be used again or the flush
+  ends.
+
+Every cycle in which the memory controller holds a valid AW or W adds one
+cycle. Write-backs issued before the flush add L + 10 once, if one of them is
+still unanswered when the walk needs its slot or ends. A walk that writes
+nothing back never waits, so a flush with D = 0 and no such write-back ends
+within 560 cycles.
+
+When only the flush runs, as in OFF and QUIESCE, N is at most the sum of D
+over the four slices plus the write-backs queued at the start. These are at
+most 16: three per slice in its staging register and the top's entries, and
+four at the AXI port. For four slices of 256 dirty lines each and nothing
+queued, N is at most 1,024 and the bound 4,144 + 16 x (L + 10) cycles. Under traffic the evictions of slices
+whose walks have ended count in N as well. The terms are added because the
+walk, the channel and the responses are not relied on to overlap.
 
 The operation in flight at the flush start can take a failed slot over for a
 newer write-back of its line. That slot is no longer failed when the retries
@@ -943,7 +973,7 @@ Departures from the plan
   and a walk step writes back one way, so a set with k dirty ways takes k + 1
   steps. A slice therefore takes no new operation for at least 512 cycles
   during a flush, and the router's queues fill behind it. We keep this order
-  because it makes the flush bound independent of the request traffic.
+  because it keeps request traffic out of the walk's read slots.
 * A new operation held in issue is passed by fills, replays and flush steps,
   and only new operations wait behind it. The plan's "nothing younger passes
   it" deadlocks in the pipeline model.
@@ -1030,10 +1060,15 @@ flush          Quiet flush and QUIESCE during a flush. A flush held by its
                flush within the bound for D = 0 when it finds the slot taken
                over. A write-back answered with an error after the walk,
                while the flush waits for a held write, must not end the
-               flush with error. FLUSH under the peak workload within its
+               flush with error. Two flushes of 256 dirty lines in every
+               slice within the bound, the second with ``wready`` low in 70%
+               of cycles, and FLUSH under the peak workload within its
                bound. A flush is held to its bound by the time from the
                rise of ``reg_ack`` for its FLUSH write to the start of the
-               last STATUS read that still shows it busy.
+               last STATUS read that still shows it busy. D is taken as the
+               most lines of one slice changed since the previous flush, and
+               N, the held cycles and L are counted at the AXI port from
+               before the FLUSH write to the end of polling.
 rail           Power-up with ``rail_good`` low, OFF with responses waiting,
                commands ignored in OFF, ``test_mode`` holding
                ``rail_off_req`` low, ON, QUIESCE and ``rst_n`` while off.

@@ -470,6 +470,40 @@ module lpc_tb;
     if (count_refused && coh_req_valid && !coh_req_ready)
       refused_cycles++;
 
+  // WRITE CHANNEL MONITOR
+  // W beats, cycles in which the memory holds a valid AW or W, and the longest time from a W beat to its B
+  // response since write_longest was last cleared. W beats are paired with AWs in order.
+  longint      write_beats = 0;
+  longint      write_held = 0;
+  longint      write_longest = 0;
+  logic [6:0]  write_aw_ids [$];
+  longint      write_w_cycles [$];
+  longint      write_w_cycle_of [logic [6:0]];
+
+  always @(posedge clk) begin : write_monitor
+    if (!rst_n) begin
+      write_aw_ids.delete();
+      write_w_cycles.delete();
+      write_w_cycle_of.delete();
+    end else begin
+      if ((axi_awvalid && !axi_awready) || (axi_wvalid && !axi_wready))
+        write_held++;
+      if (axi_awvalid && axi_awready)
+        write_aw_ids.push_back(axi_awid);
+      if (axi_wvalid && axi_wready) begin
+        write_beats++;
+        write_w_cycles.push_back(cycle);
+      end
+      while (write_aw_ids.size() > 0 && write_w_cycles.size() > 0)
+        write_w_cycle_of[write_aw_ids.pop_front()] = write_w_cycles.pop_front();
+      if (axi_bvalid && axi_bready && write_w_cycle_of.exists(axi_bid)) begin
+        if (cycle - write_w_cycle_of[axi_bid] > write_longest)
+          write_longest = cycle - write_w_cycle_of[axi_bid];
+        write_w_cycle_of.delete(axi_bid);
+      end
+    end
+  end
+
   // TRAFFIC GENERATOR
   int traffic_mode = TRAFFIC_OFF;
   int traffic_slice = 0;
@@ -1501,7 +1535,6 @@ module lpc_tb;
     int wait_count;
     logic [31:0] snapshot [logic [37:0]];
     longint snapshot_cycle;
-    longint bound;
     longint start;
     watchdog_cycles = 400000;
     start_up();
@@ -1657,6 +1690,26 @@ module lpc_tb;
     wait_memory_idle();
     check_line_in_dram(late, "after the retry of its failed write-back");
 
+    // FOUR SLICES FLUSHING AT ONCE
+    // Every slice has a dirty line in each of its 256 sets, so the four walks share the write channel. In the
+    // second round the memory holds wready low in 70% of cycles.
+    for (int round = 0; round < 2; round++) begin
+      for (int set = 0; set < SETS; set++)
+        for (int s = 0; s < 4; s++)
+          void'(send(OP_SET_FWD, rec_of(fresh_line(s, set), random_range(0, 3)), random32()));
+      wait_quiet();
+      wait_memory_idle();
+      writes = int'(mem_total_writes);
+      wready_pct = round == 0 ? 100 : 30;
+      run_bounded_flush(round == 0 ? "flush of 256 lines in every slice" : "flush of 256 lines in every slice with wready at 30%",
+                        1'b0, 40000, took);
+      wready_pct = 100;
+      wait_memory_idle();
+      if (int'(mem_total_writes) - writes < 4 * SETS)
+        fail($sformatf("flush of 256 lines in every slice: %0d write-backs", int'(mem_total_writes) - writes));
+    end
+    void'(compare_dram("after the flushes of 256 lines in every slice"));
+
     // FLUSH UNDER THE PEAK WORKLOAD
     start_peak_pools();
     traffic_mode = TRAFFIC_PEAK;
@@ -1667,25 +1720,37 @@ module lpc_tb;
       if (!record_outstanding.exists(addr) || record_outstanding[addr] == 0)
         snapshot[addr] = ref_image[addr];
     snapshot_cycle = cycle;
-    bound = last_flush_end;
-    run_flush("flush under the peak workload", 0, 40000, took);
-    bound = flush_bound(bound);
+    run_bounded_flush("flush under the peak workload", 1'b1, 40000, took);
     $display("FIGURE flush_peak_cycles %0d", took);
-    $display("flush under the peak workload: %0d cycles to the last STATUS read, busy for at least %0d, bound %0d",
-             took, last_flush_busy_for, bound);
-    if (last_flush_busy_for > bound)
-      fail($sformatf("flush under the peak workload was busy for at least %0d cycles, bound %0d",
-                     last_flush_busy_for, bound));
     check_snapshot(snapshot, snapshot_cycle);
     step(500);
     traffic_mode = TRAFFIC_OFF;
     final_check("flush");
   endtask
 
-  // The specification's flush bound, 560 + 2 x D + ceil(D / 16) x L cycles. D is taken as the most lines of one
-  // slice changed since the previous flush, which the walk can write back at most, and L as the memory model's
-  // longest write delay plus 64 cycles of queueing on each of AW and B and 16 of pipeline.
-  function automatic longint flush_bound(longint since);
+  // Runs a FLUSH and holds it to the specification's bound. The write channel is counted from before the FLUSH
+  // write to the end of polling, which covers the whole flush. earlier is set when write-backs issued before the
+  // flush can still be unanswered when its walk needs a slot or ends.
+  task automatic run_bounded_flush(input string what, input bit earlier, input int limit_cycles, output longint took);
+    longint since;
+    longint beats;
+    longint held;
+    longint bound;
+    since = last_flush_end;
+    beats = write_beats;
+    held = write_held;
+    write_longest = 0;
+    run_flush(what, 0, limit_cycles, took);
+    bound = flush_bound(since, write_beats - beats, write_held - held, write_longest, earlier);
+    $display("%s: %0d cycles to the last STATUS read, busy for at least %0d, bound %0d (%0d W beats, %0d held, L %0d)",
+             what, took, last_flush_busy_for, bound, write_beats - beats, write_held - held, write_longest);
+    if (last_flush_busy_for > bound)
+      fail($sformatf("%s was busy for at least %0d cycles, bound %0d", what, last_flush_busy_for, bound));
+  endtask
+
+  // The specification's flush bound. D is taken as the most lines of one slice changed since the previous flush,
+  // which the walk can write back at most.
+  function automatic longint flush_bound(longint since, longint beats, longint held, longint longest, bit earlier);
     bit changed [logic [35:0]];
     int dirty [4];
     int most;
@@ -1699,11 +1764,17 @@ module lpc_tb;
     for (int s = 0; s < 4; s++)
       if (dirty[s] > most)
         most = dirty[s];
-    return flush_bound_for(most);
+    return flush_bound_for(most, beats, held, longest, earlier);
   endfunction
 
-  function automatic longint flush_bound_for(int lines);
-    return 560 + 2 * longint'(lines) + longint'((lines + WB_SLOTS - 1) / WB_SLOTS) * longint'(wr_delay_max + 144);
+  // 560 + 2 x D + 3 x N + ceil(D / 16) x (L + 10) cycles, one more for each cycle in which the memory holds AW or
+  // W, and one L + 10 more for earlier write-backs. A walk with nothing to write back never waits.
+  function automatic longint flush_bound_for(int lines, longint beats, longint held, longint longest, bit earlier);
+    longint responses;
+    if (lines == 0 && !earlier)
+      return 560;
+    responses = longint'((lines + WB_SLOTS - 1) / WB_SLOTS) + longint'(earlier);
+    return 560 + 2 * longint'(lines) + 3 * beats + held + responses * (longest + 10);
   endfunction
 
   // A FAILED SLOT TAKEN OVER AT THE FLUSH START
@@ -1726,8 +1797,9 @@ module lpc_tb;
     int writes;
     int judged;
     int held;
-    // one read slot more than the bound for D = 0, for the retry step that finds its slot taken over
-    bound = flush_bound_for(0) + 2;
+    // One read slot more than the bound for D = 0, for the retry step that finds its slot taken over. The stalled
+    // writes are answered before the walk ends, so they add nothing.
+    bound = flush_bound_for(0, 0, 0, 0, 1'b0) + 2;
     offset = 12;
     judged = 0;
     held = 0;
