@@ -506,4 +506,8 @@ every set after misses in the other sets of its slice. The top's function set pa
 items, coverage 100% of 1,342 lines and of 612 branches, mutants 29 of 30 and 19 of 20), and so did the
 slice's (mutants 29 of 30 and 19 of 20).
 
+At 9a96ec8 the flush bound counts the write channel that the slices share, and the flush run flushes 256
+dirty lines in every slice (`flush_bound <flush_bound.rst>`__). The top's function set passed there
+(bench 16 of 16 items, coverage 100% of 1,342 lines and of 612 branches, mutants 29 of 30 and 19 of 20).
+
 The RTL freeze and the die outline are in `rtl_freeze <rtl_freeze.rst>`__.
