@@ -8,9 +8,10 @@ to 19 came from a second review of the plan, not from the derivation of the
 specification. Case 20 was found in the RTL while its crossings were listed.
 Case 21 was found by a bench measurement of one slice's rate, and cases 22 to
 24 came from a review of its fix, four credits a slice, against the
-requirements and the specification. The tables below are the record of these
-cases. Each is fixed in the specification. Sizes and margins quoted in the
-fixes are derived in `Specification <spec.rst>`__.
+requirements and the specification. Case 25 was found while the other credit
+loops were checked against the rates that the documents state. The tables
+below are the record of these cases. Each is fixed in the specification. Sizes
+and margins quoted in the fixes are derived in `Specification <spec.rst>`__.
 
 A bench run named below is one of the runs of ``tb/lpc_tb.sv``. The bench
 runs were taken at commit 9b916b9 with
@@ -194,4 +195,11 @@ no.  severity  failing case                                                fix  
                outputs until the clamps go on, and they are not cleared    before ``VDD_PC`` leaves its range, which covers    the slice outputs unknown only after a requested OFF.
                in LOST, so a wrong response could reach the coherence      the synchronizer and the clamp enable.
                engine.
+25   medium    With 256 dirty lines in every slice and a FLUSH, each       The bound adds three cycles for every line that     Bench run flush: 256 lines in every slice, with wready
+               slice stayed busy about 3,100 cycles, where the flush       the write channel sends while the flush waits,      high and at 30%, held to the new bound; the second fails
+               bound gave 2,192 with the 70-cycle write round trip seen    takes L at the AXI port with the top's 10 cycles,   the old one (5,306 against 3,856). ``make bench-case``:
+               there. The top sends one W beat every three cycles for the  and adds the cycles the memory holds AW or W.       one W beat every five cycles fails it
+               whole block, and a walk step waits for its staging                                                              (``runs/flush_bound.rst``).
+               register while the top's entries are full, which neither
+               term of the bound counted.
 ===  ========  ==========================================================  ==================================================  ==========================================================

@@ -182,17 +182,14 @@ Closed:
   enters POWERING_OFF, the register port's transfer bounds and edge, and the victim rules;
 - the top's pending slew row keyed to the slew items alone, so that a capacitance, fanout or port-buffer
   miss fails the run.
+- the specification's flush bound with several slices writing back at once (design review case 25): the
+  write channel's three cycles a line and the memory's hold cycles are in the bound, and the flush run
+  holds four slices of 256 dirty lines to it (`runs/flush_bound.rst`).
 
 Open (each measured miss of the release run is a row of `signoff/pending`):
 - The layout of the present RTL: no `make signoff` of it has run to the end, so neither level is signed
   off on it, and the pending rows are those of the release run.
   The `make signoff` of it that is running is recorded in `runs/make_signoff.rst` (sixth clone).
-- The specification's flush bound with all four slices flushing at once: a scratch run of the bench (not
-  committed) with 256 dirty lines in every slice kept the flush busy for at least 3,010 cycles, where the bound with the
-  longest write round trip seen elsewhere (68 cycles) gives 2,160. The write channel sends one W beat
-  every three cycles for the whole block, and the time a write-back waits in a slice's staging register
-  counts in neither term of the bound. The bench's own flush check (its longest round trip, 174 cycles,
-  gives 3,856) does not catch it. Not yet mended in the specification or the design.
 - Design review case 24: on a loss that the block did not request, the top's response queues can take
   unclamped slice outputs until the clamps close. The integration notes' timing of `rail_good` covers it;
   no run simulates a loss with the rail already gone.
