@@ -458,5 +458,45 @@ on the flow's extraction::
 
     eco_round1_routed: setup WNS 41.3 ps, TNS 0.0 ps, hold WNS -5.3 ps, TNS -5.3 ps, 46489 instances without fillers, 12941 um2 of instances
 
-The ECO's first round put in 750 hold buffers and 10 repair buffers (2,083 cells changed) and routes
-43,254 nets again.
+The ECO's first round put in 750 hold buffers and 10 repair buffers (2,083 cells changed), routed
+43,254 nets again and took 6,294 s; it needed no second round::
+
+    ECO round 1: setup 41.3 ps, hold -5.3 ps, 15 slew and 0 capacitance violations before, setup 31.8 ps, hold 10.3 ps, 0 slew and 0 capacitance violations after, 6294 s
+    final: setup WNS 31.8 ps, TNS 0.0 ps, hold WNS 10.3 ps, TNS 0.0 ps, 47818 instances without fillers, 13038 um2 of instances
+
+The slice's layout step took 13,509 s in all (3.75 hours, 2.7 in the release run), most of it in the two
+detailed routes. The clone was brought to cd77da6 (the flush bound and its bench cases) before the
+sign-off steps began.
+
+The slice's sign-off run (``build/signoff/summary.txt``)::
+
+    top-synth        PASS     40 s
+    slice-layout     PASS  13509 s
+    slice-signoff    PASS   1716 s  SIGNOFF PASS
+
+    SIGNOFF PASS lpc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+It reads setup +31.8 / +236.6 / +308.1 ps and hold +32.4 / +21.7 / +10.3 ps (func, SS / TT / FF), port
+skew 57.0 ps (at most 58.8), clock slew 22.2 ps, worst data slew 281.3 ps, static IR 0.253% (VDD) and
+0.214% (VSS), 40.59 mW at TT on the workload, 37,956 synthesized cells, and mutants 29 of 30 and 19 of 20
+(survivors 10 and 93). The figures went to ``runs/signoff.csv``.
+
+The top, at 12 threads beside the slice's sign-off run: synthesis 39 s, floorplan 22 s, grid 29 s, scan
+19 s, placement 243 s, stitching 37 s, legalization and repair 87 s, tree 149 s, global route 1,185 s::
+
+    STAGE 3_place setup WNS -1.2 ps TNS -2.4 ps, hold WNS -24.5 ps TNS -5149.9 ps, 22 slew and 0 capacitance violations
+    STAGE 4_cts setup WNS -0.0 ps TNS -0.0 ps, hold WNS 6.7 ps TNS 0.0 ps, 25 slew and 0 capacitance violations
+    STAGE 5_grt setup WNS 20.2 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps, 27 slew and 0 capacitance violations
+
+The fifth clone read -27.0 ps at the same point. Its detailed route was running when this was written.
+
+Two scratch clones of the same commit, which are not part of this run, were used beside it:
+
+* The top placed on views of the slice's routed database before its ECO, to global route (6 threads):
+  setup -8.9 ps at ``axi_arvalid``, from the reset synchronizer through eight buffers of the reset tree
+  and the output's gate, with every clamp enable path at +115 ps or more on the global route's estimate.
+* The same placement with each output's reset gate moved onto a branch of its own from the synchronizer
+  (a change to ``flow/lpc_top/place.tcl``, not committed): at placement the ``coh_*`` outputs gained
+  about 100 ps, but the AXI outputs, 200 to 300 um from the synchronizer, gained little or lost
+  (``axi_bready`` +1.2 to -42.0 ps) and the stage's worst slack went from -0.4 ps (the first scratch clone)
+  to -42.0 ps, so it was left out.

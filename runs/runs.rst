@@ -479,6 +479,26 @@ before routing. Area is the placed instance area, macros included.
      - 0 router violations
      - not read
      - `lpc_top_last_eco <lpc_top_last_eco.rst>`__
+   * - lpc_slice in make signoff (sixth clone, empty build folder, four credits); sign-off with --record
+     - cd77da6 (slice files of fd6ba04)
+     - GDS and views, sign-off (SIGNOFF PASS)
+     - +31.8 (sign-off, SS)
+     - 0
+     - +10.3 ps (sign-off, FF)
+     - 0
+     - 0 (sign-off deck), 0 router violations
+     - 13,038 without the SRAMs (flow)
+     - `make_signoff <make_signoff.rst>`__
+   * - lpc_top in make signoff (sixth clone), five clk chains
+     - cd77da6
+     - global route; detailed route running at this record
+     - +20.2
+     - 0
+     - +10.0 ps (global route)
+     - not read
+     - not run
+     - not read
+     - `make_signoff <make_signoff.rst>`__
 
 Bench
 -----

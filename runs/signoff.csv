@@ -1,21 +1,22 @@
 name,figure,value
-lpc_slice,bench_flush_peak_cycles,1174
+lpc_slice,bench_flush_peak_cycles,1250
 lpc_slice,bench_hit_latency_cycles,8
 lpc_slice,bench_hit_ops_per_kcycle,1000
-lpc_slice,bench_peak_end_ns,14084
-lpc_slice,bench_peak_start_ns,7028
-lpc_slice,cell_area_um2,5718.42
+lpc_slice,bench_peak_end_ns,14110
+lpc_slice,bench_peak_start_ns,7054
+lpc_slice,bench_slice_ops_per_kcycle,500
+lpc_slice,cell_area_um2,5910.4
 lpc_slice,core_area_um2,21516.9
 lpc_slice,die_area_um2,22166
 lpc_slice,excepted_endpoints,0
 lpc_slice,exceptions,1
-lpc_slice,hold_slack_ns,0.004001
+lpc_slice,hold_slack_ns,0.010333
 lpc_slice,period_ns,1.176
-lpc_slice,power_mw,39.9571
-lpc_slice,setup_slack_ns,0.020022
-lpc_slice,synth_cells,37375
-lpc_slice,timed_endpoints,35524
-lpc_slice,wire_length_um,328589
+lpc_slice,power_mw,40.5855
+lpc_slice,setup_slack_ns,0.031789
+lpc_slice,synth_cells,37956
+lpc_slice,timed_endpoints,36512
+lpc_slice,wire_length_um,325682
 lpc_top,bench_flush_peak_cycles,1174
 lpc_top,bench_hit_latency_cycles,8
 lpc_top,bench_hit_ops_per_kcycle,1000

@@ -39,10 +39,13 @@ The RTL has changed since the release for three failing checks, each named in it
 A review of the change against the specification added cases 21 to 24 to `doc/design_review.rst`, and the
 bench gained a victim check that catches a new surviving mutant (`runs/lpc_top_mutants.rst`).
 
-**No layout of this RTL has run to the end.** The layout figures of the targets table below are those of
-the release (the RTL before these changes); the function rows give the present RTL where the run column
-says so.
-A `make signoff` of this RTL from an empty build folder is running (`runs/make_signoff.rst`, sixth clone).
+A `make signoff` of this RTL from an empty build folder is running (`runs/make_signoff.rst`, sixth clone,
+at cd77da6). **The slice is signed off on it** (SIGNOFF PASS, 27 checks passed, setup +31.8 ps and hold
++10.3 ps at worst, static IR 0.253%); the rows of the targets table marked "sixth clone" are its figures.
+The top had reached its detailed route when this was written (global route: setup +20.2 ps, hold +10.0 ps,
+27 slew violations on the flow's estimate), so **the top is not laid out or signed off on the present
+RTL**, and its rows are those of the release (the RTL before these changes). The function rows give the
+present RTL where the run column says so.
 
 ## Release 1.0
 
@@ -86,16 +89,16 @@ typical-only (derated by 10%), so every timing and power figure is an estimate.
 | slice throughput, every hit on one slice | at least 500 per 1,000 cycles | 500; 1,000 alternating over two slices and rotating over three | 1d8e712 (`make bench`); 333 on the release RTL |
 | bench runs (12, from the specification) | all pass | 12 of 12; at seeds 1 to 12 too (release RTL) | 1d8e712 (`make bench`), release; seeds: `make bench-seeds` at 745de76 |
 | mutants, top level | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; survivors 15 and 102 proved equivalent to the RTL by k-induction (102 under two stated assumptions) | function run at 950f3b1 and in the release; proofs by `make mutant-proofs` at 3508d53 (`runs/lpc_top_mutants.rst`) |
-| mutants, slice level | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 by the design's own bench (survivors 10 and 93 proved equivalent at the slice's outputs, 90 caught only by the slice's own bench) | slice function run at 950f3b1 and in the release; proofs by `make mutant-proofs` at 3508d53 (`runs/lpc_slice_mutants.rst`) |
+| mutants, slice level | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 by the design's own bench (survivors 10 and 93 proved equivalent at the slice's outputs, 90 caught only by the slice's own bench) | sixth clone, slice function run at 950f3b1 and the release; proofs by `make mutant-proofs` at 3508d53 (`runs/lpc_slice_mutants.rst`) |
 | coverage, lines and branches | 90% | top 100% (1,342) and 100% (612), one exclusion of 2 points (the rail sequencer's unused state codes); slice 100% (556) and 100% (270) | function runs at 950f3b1; release: top 1,344 and 616 |
-| function, structure, crossings, equivalence to RTL and synthesis, gate simulation (synthesized and final netlists) | pass | pass at both levels | release |
-| slice setup slack, func, SS / TT / FF | at least 0 | +20.0 / +203.2 / +267.2 ps | release |
-| slice hold slack, SS / TT / FF | at least 0 | +5.1 / +4.0 / +4.4 ps | release |
-| slice clocks: latency (SS), skew, port skew, clock slew | as the limits | 371.6 ps, 87.5 ps, 43.9 ps, 25.9 ps | release |
-| slice slew and capacitance | Liberty and SDC limits | pass (worst slew 305.4 ps at SS) | release |
-| slice DRC, LVS, routing | clean | DRC pass (deck on 47 of 234 windows), LVS pass, routing 0 violations | release |
-| slice static IR, VDD and VSS | at most 0.6% | 0.176%, 0.193% | release |
-| slice power at TT, workload | | 39.96 mW (estimate) | release |
+| function, structure, crossings, equivalence to RTL and synthesis, gate simulation (synthesized and final netlists) | pass | pass at both levels (release); slice pass on the present RTL | release; sixth clone (slice) |
+| slice setup slack, func, SS / TT / FF | at least 0 | +31.8 / +236.6 / +308.1 ps | sixth clone |
+| slice hold slack, SS / TT / FF | at least 0 | +32.4 / +21.7 / +10.3 ps | sixth clone |
+| slice clocks: latency (SS), skew, port skew, clock slew | as the limits | 339.1 ps, 92.9 ps, 57.0 ps (limit 58.8), 22.2 ps | sixth clone |
+| slice slew and capacitance | Liberty and SDC limits | pass (worst slew 281.3 ps at SS) | sixth clone |
+| slice DRC, LVS, routing | clean | DRC pass (258 rules), LVS pass, routing 0 violations | sixth clone |
+| slice static IR, VDD and VSS | at most 0.6% | 0.253%, 0.214% | sixth clone |
+| slice power at TT, workload | | 40.59 mW (estimate) | sixth clone |
 | top setup slack, func, SS / TT / FF | at least 0 | **-12.5** (output `axi_wvalid`; -9.7 ps at registers) / +104.3 / +172.4 ps | release |
 | top setup slack, shift, SS / TT / FF | at least 0 | +889.7 / +969.8 / +1,013.2 ps | release |
 | top hold slack, func and shift, SS / TT / FF | at least 0 | +30.8 / +17.4 / +9.1 ps | release |
@@ -114,7 +117,7 @@ typical-only (derated by 10%), so every timing and power figure is an estimate.
 | clamps once, cells on their rails | pass | pass: 1,348 clamps, every cell on its rail | release, `clamp-check` |
 | SLVT share, channels | at most 25%, at most 12 um | 0% at both levels; widest channel 11.99 um | release, `cell-check` |
 | flat timing across the hierarchy, func and shift at SS and FF | pass | **fail at func SS**: setup -12.5 ps (hold +6.6 ps); func FF +172.4 / +4.4 ps, shift SS +889.7 / +6.6 ps, shift FF +1,013.2 / +4.4 ps (setup / hold) | release, `flat-timing` |
-| slice cells (sign-off bar 1.5 x 48,000) | 72,000 | 37,375 synthesized, 42,170 placed | release |
+| slice cells (sign-off bar 1.5 x 48,000) | 72,000 | 37,956 synthesized, 44,195 placed | sixth clone |
 | top cells (sign-off bar 1.5 x 24,000) | 36,000 | 26,984 synthesized, 24,815 placed (buffers and ties aside) | release |
 | slice starting utilization, aspect ratio | 53%, at most 1.5 | 53.4%, 1.44 | `make slice-check` at f04155c |
 | die area (outline of the RTL freeze) | slice at most 22,170 um2, top at most 122,300 um2 | slice 178.470 x 124.200 um (22,166 um2), top 216.000 x 566.190 um (122,297 um2) | release |
@@ -181,7 +184,8 @@ Closed:
 - the documents' statements on W beats against AWs, the AXI skids on an unrequested loss, the edge that
   enters POWERING_OFF, the register port's transfer bounds and edge, and the victim rules;
 - the top's pending slew row keyed to the slew items alone, so that a capacitance, fanout or port-buffer
-  miss fails the run.
+  miss fails the run;
+- the slice signed off on the present RTL (SIGNOFF PASS in the sixth clone of `runs/make_signoff.rst`);
 - the specification's flush bound with several slices writing back at once (design review case 25): the
   write channel's three cycles a line and the memory's hold cycles are in the bound, and the flush run
   holds four slices of 256 dirty lines to it (`runs/flush_bound.rst`).
@@ -189,7 +193,8 @@ Closed:
 Open (each measured miss of the release run is a row of `signoff/pending`):
 - The layout of the present RTL: no `make signoff` of it has run to the end, so neither level is signed
   off on it, and the pending rows are those of the release run.
-  The `make signoff` of it that is running is recorded in `runs/make_signoff.rst` (sixth clone).
+  The `make signoff` of it that is running (`runs/make_signoff.rst`, sixth clone) signed the slice off and
+  had the top in its detailed route when this was written.
 - Design review case 24: on a loss that the block did not request, the top's response queues can take
   unclamped slice outputs until the clamps close. The integration notes' timing of `rail_good` covers it;
   no run simulates a loss with the rail already gone.
