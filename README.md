@@ -191,10 +191,11 @@ Closed:
   holds four slices of 256 dirty lines to it (`runs/flush_bound.rst`).
 
 Open (each measured miss of the release run is a row of `signoff/pending`):
-- The layout of the present RTL: no `make signoff` of it has run to the end, so neither level is signed
-  off on it, and the pending rows are those of the release run.
-  The `make signoff` of it that is running (`runs/make_signoff.rst`, sixth clone) signed the slice off and
-  had the top in its detailed route when this was written.
+- The top's layout of the present RTL: no `make signoff` of it has run to the end, so the top is not
+  signed off on it, and the pending rows are those of the release run. The `make signoff` that is running
+  (`runs/make_signoff.rst`, sixth clone) signed the slice off and had the top in its detailed route when
+  this was written. A whole `make signoff` takes about nine hours on this machine, more than one working
+  session, so it ends only if its build folder is kept.
 - Design review case 24: on a loss that the block did not request, the top's response queues can take
   unclamped slice outputs until the clamps close. The integration notes' timing of `rail_good` covers it;
   no run simulates a loss with the rail already gone.
