@@ -488,7 +488,13 @@ The top, at 12 threads beside the slice's sign-off run: synthesis 39 s, floorpla
     STAGE 4_cts setup WNS -0.0 ps TNS -0.0 ps, hold WNS 6.7 ps TNS 0.0 ps, 25 slew and 0 capacitance violations
     STAGE 5_grt setup WNS 20.2 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps, 27 slew and 0 capacitance violations
 
-The fifth clone read -27.0 ps at the same point. Its detailed route was running when this was written.
+The fifth clone read -27.0 ps at the same point. The detailed route took 3,721 s and ended with 0
+violations::
+
+    STAGE 5_route setup WNS -13.9 ps TNS -188.5 ps, hold WNS -3.2 ps TNS -6.3 ps, 103 slew and 0 capacitance violations
+
+against -182.7 ps, hold -39.3 ps and 368 slew violations in the fifth clone at the same point. The fill
+and the ECO's first round were running when this was written.
 
 Two scratch clones of the same commit, which are not part of this run, were used beside it:
 

@@ -491,12 +491,12 @@ before routing. Area is the placed instance area, macros included.
      - `make_signoff <make_signoff.rst>`__
    * - lpc_top in make signoff (sixth clone), five clk chains
      - cd77da6
-     - global route; detailed route running at this record
-     - +20.2
-     - 0
-     - +10.0 ps (global route)
+     - detailed route (0 violations); at global route +20.2 ps, hold +10.0 ps; ECO running at this record
+     - -13.9
+     - -188.5
+     - -3.2 ps (route, before the ECO)
      - not read
-     - not run
+     - 0 router violations
      - not read
      - `make_signoff <make_signoff.rst>`__
 

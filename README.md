@@ -42,9 +42,10 @@ bench gained a victim check that catches a new surviving mutant (`runs/lpc_top_m
 A `make signoff` of this RTL from an empty build folder is running (`runs/make_signoff.rst`, sixth clone,
 at cd77da6). **The slice is signed off on it** (SIGNOFF PASS, 27 checks passed, setup +31.8 ps and hold
 +10.3 ps at worst, static IR 0.253%); the rows of the targets table marked "sixth clone" are its figures.
-The top had reached its detailed route when this was written (global route: setup +20.2 ps, hold +10.0 ps,
-27 slew violations on the flow's estimate), so **the top is not laid out or signed off on the present
-RTL**, and its rows are those of the release (the RTL before these changes). The function rows give the
+The top was routed with 0 violations (setup -13.9 ps, hold -3.2 ps and 103 slew violations on the flow's
+extraction before its ECO, against -182.7 ps, -39.3 ps and 368 in the previous run) and its ECO was
+running when this was written, so **the top is not laid out or signed off on the present RTL**, and its
+rows are those of the release (the RTL before these changes). The function rows give the
 present RTL where the run column says so.
 
 ## Release 1.0
@@ -193,8 +194,8 @@ Closed:
 Open (each measured miss of the release run is a row of `signoff/pending`):
 - The top's layout of the present RTL: no `make signoff` of it has run to the end, so the top is not
   signed off on it, and the pending rows are those of the release run. The `make signoff` that is running
-  (`runs/make_signoff.rst`, sixth clone) signed the slice off and had the top in its detailed route when
-  this was written. A whole `make signoff` takes about nine hours on this machine, more than one working
+  (`runs/make_signoff.rst`, sixth clone) signed the slice off and had routed the top (setup -13.9 ps
+  before the ECO) when this was written. A whole `make signoff` takes about nine hours on this machine, more than one working
   session, so it ends only if its build folder is kept.
 - Design review case 24: on a loss that the block did not request, the top's response queues can take
   unclamped slice outputs until the clamps close. The integration notes' timing of `rail_good` covers it;
