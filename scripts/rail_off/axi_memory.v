@@ -157,6 +157,22 @@ module netsim_axi_memory #(
     random_range = low + {$random(seed)} % (high - low + 1);
   endfunction
 
+  // rst_n is low from time 0, so the reset branch below first acts at the first clock edge. The outputs
+  // start at their reset values, as from a memory held in reset, so that the design never samples an
+  // unknown from the model at that edge.
+  initial begin
+    arready = 1'b0;
+    awready = 1'b0;
+    wready = 1'b0;
+    rvalid = 1'b0;
+    bvalid = 1'b0;
+    rid = 7'd0;
+    rdata = 128'd0;
+    rresp = 2'd0;
+    bid = 7'd0;
+    bresp = 2'd0;
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (i = 0; i < 128; i = i + 1) begin
