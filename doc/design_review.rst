@@ -97,12 +97,12 @@ no.  severity  failing case                                                fix  
                corner.                                                     commit f69f597 a second one between ``u_slice2``    (``BUFx8_ASAP7_75t_L``) in those two channels, and the
                                                                            and ``u_slice3``.                                   floorplan check in CI holds them there. The estimate of
                                                                                                                                212 to 337 ps was made for the 612 um link of the 616.14
-                                                                                                                               um die with one repeater. In the build at 86478a6 the
-                                                                                                                               worst link slew is 174.9 ps at the end of global route
-                                                                                                                               (``runs/lpc_top_eco_convergence.rst``). Sign-off's
-                                                                                                                               electrical check on that build's ECO database is still
-                                                                                                                               open (20 pins over the slew limit), and flat timing has
-                                                                                                                               not run in this outline, so the item is open.
+                                                                                                                               um die with one repeater. In release 1.1 sign-off's
+                                                                                                                               electrical check passes with 0 pins over the slew limit
+                                                                                                                               (worst 291.4 ps at SS), and flat timing's only misses
+                                                                                                                               are hold on four ``scan_in`` paths into the slices, none
+                                                                                                                               on the link (``runs/make_signoff.rst``, sixth clone), so
+                                                                                                                               the item is closed.
 11   medium    7,022 um2 of macros and about 4,000 um2 of cells need       Size the core from the first synthesis; 172.0 x     Floorplan check in CI, reporting the starting utilization.
                about 20,800 um2 of core at 53%, more than 170 x 115 um.    122.04 um at the plan's estimate.                   At 8 entries the first slice floorplan (commit a58e43f,
                                                                                                                                ``runs/lpc_slice_placement.rst``) derived a core of about

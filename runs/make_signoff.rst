@@ -493,8 +493,114 @@ violations::
 
     STAGE 5_route setup WNS -13.9 ps TNS -188.5 ps, hold WNS -3.2 ps TNS -6.3 ps, 103 slew and 0 capacitance violations
 
-against -182.7 ps, hold -39.3 ps and 368 slew violations in the fifth clone at the same point. The fill
-and the ECO's first round were running when this was written.
+against -182.7 ps, hold -39.3 ps and 368 slew violations in the fifth clone at the same point.
+
+The session ended in the ECO's first round. In the next session the build folder was still there, and
+``make signoff`` was started again in the clone at 02c0483 (records and README only since cd77da6): the
+stamps kept every finished stage, the slice's sign-off run was repeated (SIGNOFF PASS again, 2,041 s, every
+figure as before) and the ECO began its first round again. Its rounds (``build/lpc_top/logs/6_eco.log``)::
+
+    ECO round 1: 70 nets over the slew or capacitance limit on their extracted wires
+    ECO round 1: 256 cells changed, 510 nets with changed pins, 41077 nets to route again
+    ECO round 1: setup -13.9 ps, hold -3.2 ps, 103 slew and 0 capacitance violations before, setup 23.0 ps, hold -12.9 ps, 1 slew and 0 capacitance violations after, 4429 s
+    ECO round 2: 64 cells changed, 133 nets with changed pins, 41280 nets to route again
+    ECO round 2: setup 23.0 ps, hold -12.9 ps, 1 slew and 0 capacitance violations before, setup 22.3 ps, hold 7.6 ps, 0 slew and 0 capacitance violations after, 4069 s
+    ECO round 2: the sign-off figures hold
+    ECO final: 6_eco_round2.odb, setup 22.3 ps, hold 7.6 ps, 0 slew and 0 capacitance violations
+
+Both rounds' detailed routes ended with 0 violations. The last ECO (threshold swaps, ``final.log``)::
+
+    VT cells swapped 16 in 16 steps: {R to L} 15 {L to SL} 1
+    VT SLVT share 1 of 39327 standard cells (0.00%), fillers and taps left out
+    STAGE 6_vt setup WNS 31.2 ps TNS 0.0 ps, hold WNS 7.6 ps TNS 0.0 ps, 0 slew and 0 capacitance violations
+
+The top's stages took: ECO 8,500 s, fill 76 s, last ECO 99 s, views 94 s; ``top-final`` 8,737 s in this
+start. The summary of this start (``build/signoff/summary.txt``)::
+
+    top-synth        PASS      1 s
+    slice-layout     PASS      2 s
+    slice-signoff    PASS   2041 s  SIGNOFF PASS
+    top-final        PASS   8737 s
+    scan-sim         PASS    400 s
+    reset-sim        PASS     28 s
+    rail-off-sim     FAIL    770 s
+    bist-sim         FAIL    334 s
+    clamp-check      PASS     32 s
+    cell-check       PASS     21 s
+    top-signoff      FAIL   2422 s  SIGNOFF FAIL
+    ir-maps          PASS     36 s
+    flat-timing      FAIL    810 s
+
+The top's sign-off run failed only on its pending rows, under which nothing failed any more::
+
+    FAIL  electrical   13 of 14 items passed, 493 s
+            fail pending/slew/*: nothing fails under the pending row lpc_top:electrical:slew/*: remove the row
+    FAIL  slack        48 of 50 items passed, 496 s
+            fail pending/setup/func/SS: nothing fails under the pending row lpc_top:slack:setup/func/SS: remove the row
+            fail pending/output_setup/func/SS: nothing fails under the pending row lpc_top:slack:output_setup/func/SS: remove the row
+    FAIL  drc          3 of 4 items passed, 2414 s
+            fail pending/rule/V7.AUX.1: nothing fails under the pending row lpc_top:drc:rule/V7.AUX.1: remove the row
+    SIGNOFF FAIL lpc_top (not signed off): 25 passed; failed: drc, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every other item passed. Its figures: setup +29.4 ps at func SS (output ``axi_bready`` from the reset
+synchronizer; +31.2 ps at registers), +126.9 ps at TT and +184.8 ps at FF; hold +29.1 / +13.2 / +0.9 ps
+(SS / TT / FF; the FF path is ``axi_awready`` to ``u_axi.axi_awaddr[31]``); shift setup +655.1 ps at SS;
+slew 0 pins over (worst ``wire11323/A`` 291.4 ps at SS against 320), capacitance 0 pins over; clk port
+skew 40.8 ps (at most 58.8), clock slew 41.2 ps at TT (at most 60); static IR VDD 1.517%, VSS 1.748%,
+VDD_PC 1.614% (at most 1.8%); DRC 258 rules with 0 violations; routing 0 violations, 0 opens, 0 shorts;
+LVS pass; 204.09 mW at TT on the workload; 29,495 synthesized cells, 27,142 in the final layout
+(buffers and ties aside); mutants 29 of 30 and 19 of 20; coverage 100% of 1,342 lines and 612 branches.
+
+``scan-sim`` shifted all 30 chains (lengths 49 to 1,227) with random and four-state patterns, 0 failed.
+``ir-maps``: flat drop at 1.25 times the peak power VDD 1.896%, VDD_PC 2.334%, VSS 2.452% (at most 3%,
+estimate). ``reset-sim``, ``clamp-check`` (1,348 clamps) and ``cell-check`` (widest channel 11.99 um)
+passed.
+
+``rail-off-sim`` and ``bist-sim`` failed the same way, at the first watched edge after reset::
+
+    NETSIM ERROR at cycle 105: always-on state elements are unknown
+      cycle 105: dut.\u_axi.ar_skid_addr[11]$_DFFE_PP_ .state
+    checks: 589 cycles with unknown always-on state (163 bits), 0 with unknown ports, 0 link errors, 195 macro notes
+
+The 163 bits are ``u_axi.ar_skid_addr`` (31), ``ar_skid_id`` (4) and the read data of both write-back
+regfiles (128). A trace of the input cone of one skid bit in a copy of the harness (``+stop_on_error``,
+40 s) showed the cause: the testbench's AXI memory model resets its outputs on ``negedge rst_n`` or at a
+clock edge, and ``rst_n`` is low from time 0, so at the first clock edge ``axi_arready`` was still unknown.
+The reset synchronizer's output had not yet reached the logic at that edge, so ``ar_skid_valid`` took the
+unknown for one cycle, and the skid's data registers, which hold until they are loaded, kept it. The
+unknown came from the model, not from a slice; the earlier netlists' logic happened not to pass it. With
+the model's outputs at their reset values from time 0 (2358e5f), the rail-off run on the same netlists
+passed (200 requests a workload, 0 cycles with unknown always-on state).
+
+Flat timing passed func SS and shift SS (setup +27.5 ps, hold +15.9 ps) and missed hold at func FF and
+shift FF by 5.7 ps (total -10.3 ps) on four paths from a ``scan_in`` port of the top to the first flop of
+a slice chain, the worst ``scan_in[20]`` to ``u_slice3/u_line_state/valid_q[616]`` (SI) through the top's
+input buffer and ten hold buffers inside the slice. The top's own sign-off, which times the slice by its
+Liberty view, reads these paths as met; flat timing of a hardened block reads a few picoseconds less hold
+than the block's own view. This is the ``flat-timing`` row of ``signoff/pending``.
+
+The pending rows that nothing failed under were removed and the model fixed (2358e5f). The clone was
+brought to that commit, and the steps that read those files were run again on the same build with
+``make signoff SIGNOFF_STEPS="top-signoff+rail-off-sim,bist-sim+rail-off-case,bist-case ir-maps,flat-timing"``.
+Its summary::
+
+    rail-off-case    PASS    175 s
+    rail-off-sim     PASS    743 s
+    bist-case        PASS    726 s
+    bist-sim         PASS    343 s
+    top-signoff      PASS   2495 s  SIGNOFF PASS
+    ir-maps          PASS     45 s
+    flat-timing      FAIL    818 s
+
+    SIGNOFF PASS lpc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every figure of the top's sign-off equals the first start's (the ``figures:`` lines are identical), and
+``--record`` wrote them to ``runs/signoff.csv``. Flat timing gave the first start's figures again (func FF and shift FF
+hold -5.7 ps, the ``flat-timing`` row of ``signoff/pending``). The rail-off run answered 4,186 requests with 0
+mismatches and 0 cycles with unknown always-on state; the BIST run exercised 36 of 36 macros with
+BIST_FAIL 0. With the fixed model the bad cases still fail as they should: the bypassed clamp of
+``rail-off-case`` lets 319 always-on bits become unknown, and ``bist-case`` finds both stuck bits and the
+unstarted slice.
 
 Two scratch clones of the same commit, which are not part of this run, were used beside it:
 
@@ -506,3 +612,11 @@ Two scratch clones of the same commit, which are not part of this run, were used
   about 100 ps, but the AXI outputs, 200 to 300 um from the synchronizer, gained little or lost
   (``axi_bready`` +1.2 to -42.0 ps) and the stage's worst slack went from -0.4 ps (the first scratch clone)
   to -42.0 ps, so it was left out.
+
+On the same build, at 2358e5f: ``make handoff`` wrote the hand-off views (44 files, 1,780 MB; the top's
+abstract with 1,289 pin shapes cut out) and read every view back in 457 s (the top's Liberty view and the
+flat netlist with the slices' SPEF at SS, TT and FF, both GDS files); ``make handoff-check-case`` failed on
+the renamed net, the unknown port, the V9 cut and the second top cell as it should; ``make top-vt-case``
+ended ``top: the last ECO fails tests/cases/top_vt_moved_cell.tcl as it should``; and ``make
+top-pictures`` drew ``doc/images/lpc_top_placed.png`` and ``lpc_top_routed.png`` from this build (``make
+slice-picture`` the slice's).

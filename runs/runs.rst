@@ -489,15 +489,25 @@ before routing. Area is the placed instance area, macros included.
      - 0 (sign-off deck), 0 router violations
      - 13,038 without the SRAMs (flow)
      - `make_signoff <make_signoff.rst>`__
-   * - lpc_top in make signoff (sixth clone), five clk chains
+   * - lpc_top in make signoff (sixth clone), five clk chains; route before the ECO
      - cd77da6
-     - detailed route (0 violations); at global route +20.2 ps, hold +10.0 ps; ECO running at this record
+     - detailed route (0 violations); at global route +20.2 ps, hold +10.0 ps
      - -13.9
      - -188.5
      - -3.2 ps (route, before the ECO)
      - not read
      - 0 router violations
      - not read
+     - `make_signoff <make_signoff.rst>`__
+   * - lpc_top in make signoff (sixth clone), ECO rounds 1 and 2 and the last ECO; sign-off with --record
+     - 02c0483 (flow files of cd77da6); sign-off again at 2358e5f
+     - GDS and views; sign-off: every item passed, the run failed on pending rows with nothing under them
+     - +29.4 (sign-off, SS; +31.2 at registers)
+     - 0
+     - +0.9 ps (sign-off, FF)
+     - 0
+     - 0 (sign-off deck, 258 rules), 0 router violations
+     - 5,579 of cells without the macros and slices (sign-off's cell_area_um2)
      - `make_signoff <make_signoff.rst>`__
 
 Bench

@@ -11,21 +11,33 @@ sequencer, register port, BIST control and a 288-bit two-stage link pass-through
 ![lpc_slice routed](doc/images/lpc_slice_routed.png)
 
 `lpc_slice` in its 178.470 x 124.200 um outline after detailed routing, ECO and fill (signal wires by layer
-and the macros; supply straps and fill hidden), from the development build of the slice whose sign-off
-ended SIGNOFF PASS at 423ca4f (`runs/lpc_slice_ir_vss.rst`): four data SRAMs and four tag SRAMs along the
-north edge, logic below, request pins west and memory pins east.
+and the macros; supply straps and fill hidden), from the release 1.1 build (`make signoff`, sixth clone of
+`runs/make_signoff.rst`): four data SRAMs and four tag SRAMs along the north edge, logic below, request
+pins west and memory pins east.
 
 ![lpc_top routed](doc/images/lpc_top_routed.png)
 
-`lpc_top` in its 216 x 566.19 um outline, the release database (`make signoff` at af874f0, after the
-ECO's second round): the column of four slices with the link bus and the strips' long nets on M7 over
-them, the four regfiles in the east strip, and the west and east strips of top logic (signal wires by
-layer and the macros; supply straps and fill hidden). The placed top, coloured by unit, is in `doc/images/lpc_top_placed.png`
-(`runs/lpc_outline.rst`).
+`lpc_top` in its 216 x 566.19 um outline, the release 1.1 database (after the ECO's second round and the
+last ECO): the column of four slices with the link bus and the strips' long nets on M7 over them, the four
+regfiles in the east strip, and the west and east strips of top logic (signal wires by layer and the
+macros; supply straps and fill hidden). The placed top of the same build, coloured by unit,
+is in `doc/images/lpc_top_placed.png`.
 
-## Since release 1.0
+## Release 1.1
 
-The RTL has changed since the release for three failing checks, each named in its commit:
+Release 1.1 is commit 2358e5f. Its figures come from `make signoff` in a clean clone with an empty build
+folder (the sixth clone of `runs/make_signoff.rst`). The layouts of both levels were built on flow files
+and RTL equal to those of 2358e5f (the clone was at cd77da6 and 02c0483 while they were built; the commits
+between change records, the README, one testbench model and `signoff/pending`). The run took two working
+sessions on the same build folder. The top's sign-off, the rail-off and BIST simulations with their bad
+cases, the IR maps and flat timing were then run again at 2358e5f on the same build, after the pending rows
+that nothing failed under were removed and the testbench's AXI memory model was fixed (see below).
+
+**Both levels are signed off**: SIGNOFF PASS for `lpc_slice` and for `lpc_top`. Every own script passes
+but flat timing, which misses hold at FF by 5.7 ps on four paths from the top's `scan_in` ports into the
+slices' chains (`signoff/pending`, below).
+
+The RTL changed since release 1.0 for three failing checks, each named in its commit:
 
 - One slice took one operation every three cycles: the bench's hits run measured 333 hits per 1,000
   cycles on one slice, 625 on two and 875 on three. Both credit loops across the slice boundary take six
@@ -36,103 +48,76 @@ The RTL has changed since the release for three failing checks, each named in it
 - With the larger top, four `clk` scan chains held 1,534 flops, over the 1,500-flop limit (`make top-check`
   on the placed top). The top now has five `clk` chains and 30 scan ports (f04155c).
 
-A review of the change against the specification added cases 21 to 24 to `doc/design_review.rst`, and the
+A review of the change against the specification added cases 21 to 25 to `doc/design_review.rst`, and the
 bench gained a victim check that catches a new surviving mutant (`runs/lpc_top_mutants.rst`).
 
-A `make signoff` of this RTL from an empty build folder is running (`runs/make_signoff.rst`, sixth clone,
-at cd77da6). **The slice is signed off on it** (SIGNOFF PASS, 27 checks passed, setup +31.8 ps and hold
-+10.3 ps at worst, static IR 0.253%); the rows of the targets table marked "sixth clone" are its figures.
-The top was routed with 0 violations (setup -13.9 ps, hold -3.2 ps and 103 slew violations on the flow's
-extraction before its ECO, against -182.7 ps, -39.3 ps and 368 in the previous run) and its ECO was
-running when this was written, so **the top is not laid out or signed off on the present RTL**, and its
-rows are those of the release (the RTL before these changes). The function rows give the
-present RTL where the run column says so.
+The first start of the run's sign-off steps failed two own simulations, `rail-off-sim` and `bist-sim`: at
+the first clock edge the testbench's AXI memory model still drove an unknown `axi_arready`, because its
+reset acted only at a clock edge, and the AXI read skid kept that unknown (`runs/make_signoff.rst`, sixth
+clone). The model now drives its reset values from time 0 (2358e5f), and both simulations pass on the
+release netlists; the rail-off bad cases still fail as they should.
 
-## Release 1.0
-
-Release 1.0 is commit af874f0, tagged `v1.0`. Its figures come from `make signoff` in a clean clone of that
-commit with an empty build folder (the fourth clone of `runs/make_signoff.rst`; the flow files equal those
-of 489a0c9). The run took two working sessions on the same build folder. In the second, the top's ECO took
-its third round although that round's detailed route had left 6 violations, one of them a short, so the
-`make signoff` was started again with `ECO_ROUNDS=2` and the release database is the ECO's second round,
-whose route is clean. `runs/release_1_0.rst` keeps the summary lines of that `make signoff` and of
-`make handoff`.
-
-**The block is not signed off.** The slice is (SIGNOFF PASS). The top's sign-off run ended SIGNOFF FAIL on
-setup, slew and one DRC rule, and two own scripts failed:
-
-- setup at func SS: -9.7 ps on 9 of 12,582 endpoints, and -12.5 ps at the output `axi_wvalid`;
-- slew: 2 pins over 320 ps at SS and 1 at TT and FF, on long nets in the column beside the regfiles;
-- DRC: 7 cuts of one V7 array at (209.1, 323.4 um) outside M7 and M8 (V7.AUX.1), where the power grid
-  joins a short `VDD_PC` M7 stub to an M8 strap that it overlaps by 22 nm;
-- `scan-sim`: two flops of the register port's request synchronizer are scan flops in no chain, so the
-  check fails before any shift;
-- flat timing fails setup at func SS with the top's -12.5 ps and passes the other three runs.
-
-Every other check of both sign-off runs passes, including the top's LVS, routing, hold, clocks and static
-IR. Top setup and slew, and flat timing on the same output path, had three or more recorded attempts before
-this run (`runs/`); the DRC rule and the scan flops were met for the first time here, since this is the
-first DRC of the top and the first scan shift check of a netlist made after 976c773. Each miss is a row of `signoff/pending` with its cause. The flow has these fixes since the release
-commit: the ECO takes no round whose route left a violation and the scan stage keeps synchronizer stages
-as plain flops (2365a64), and the regfile grid's halo bridges the gaps between regfiles, which removes the
-grid's M7 stubs there (3f51e82); a last ECO of threshold swaps after the rounds, and new guides for every
-net over a limit in a round (f332f01). None has been run to the end.
+Release 1.0 (commit af874f0, tag `v1.0`, `runs/release_1_0.rst`) was the RTL before these changes; its
+top was not signed off (setup, slew, one DRC rule and the scan shift check). The README of that commit
+gives its figures.
 
 ### Targets
 
-Figures are from the release run unless the run column names another. The SRAM and regfile models are
-typical-only (derated by 10%), so every timing and power figure is an estimate.
+Figures are from the release 1.1 run (`make signoff`, sixth clone) unless the run column names another.
+The SRAM and regfile models are typical-only (derated by 10%), so every timing and power figure is an
+estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit latency, one hit without contention | at most 9 cycles | 8 | 1d8e712 (`make bench`); release (top sign-off, bench) |
-| hit throughput, sustained stream over the slices | at least 1,000 per 1,000 cycles | 1,000 | 1d8e712 (`make bench`); release |
-| slice throughput, every hit on one slice | at least 500 per 1,000 cycles | 500; 1,000 alternating over two slices and rotating over three | 1d8e712 (`make bench`); 333 on the release RTL |
-| bench runs (12, from the specification) | all pass | 12 of 12; at seeds 1 to 12 too (release RTL) | 1d8e712 (`make bench`), release; seeds: `make bench-seeds` at 745de76 |
-| mutants, top level | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; survivors 15 and 102 proved equivalent to the RTL by k-induction (102 under two stated assumptions) | function run at 950f3b1 and in the release; proofs by `make mutant-proofs` at 3508d53 (`runs/lpc_top_mutants.rst`) |
-| mutants, slice level | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 by the design's own bench (survivors 10 and 93 proved equivalent at the slice's outputs, 90 caught only by the slice's own bench) | sixth clone, slice function run at 950f3b1 and the release; proofs by `make mutant-proofs` at 3508d53 (`runs/lpc_slice_mutants.rst`) |
-| coverage, lines and branches | 90% | top 100% (1,342) and 100% (612), one exclusion of 2 points (the rail sequencer's unused state codes); slice 100% (556) and 100% (270) | function runs at 950f3b1; release: top 1,344 and 616 |
-| function, structure, crossings, equivalence to RTL and synthesis, gate simulation (synthesized and final netlists) | pass | pass at both levels (release); slice pass on the present RTL | release; sixth clone (slice) |
-| slice setup slack, func, SS / TT / FF | at least 0 | +31.8 / +236.6 / +308.1 ps | sixth clone |
-| slice hold slack, SS / TT / FF | at least 0 | +32.4 / +21.7 / +10.3 ps | sixth clone |
-| slice clocks: latency (SS), skew, port skew, clock slew | as the limits | 339.1 ps, 92.9 ps, 57.0 ps (limit 58.8), 22.2 ps | sixth clone |
-| slice slew and capacitance | Liberty and SDC limits | pass (worst slew 281.3 ps at SS) | sixth clone |
-| slice DRC, LVS, routing | clean | DRC pass (258 rules), LVS pass, routing 0 violations | sixth clone |
-| slice static IR, VDD and VSS | at most 0.6% | 0.253%, 0.214% | sixth clone |
-| slice power at TT, workload | | 40.59 mW (estimate) | sixth clone |
-| top setup slack, func, SS / TT / FF | at least 0 | **-12.5** (output `axi_wvalid`; -9.7 ps at registers) / +104.3 / +172.4 ps | release |
-| top setup slack, shift, SS / TT / FF | at least 0 | +889.7 / +969.8 / +1,013.2 ps | release |
-| top hold slack, func and shift, SS / TT / FF | at least 0 | +30.8 / +17.4 / +9.1 ps | release |
-| top clocks: port skew (clk, SS), clock slew (TT) | 58.8 ps, 60 ps | 39.8 ps, 29.2 ps; every clock item passes | release |
-| top slew and capacitance | Liberty and SDC limits | **slew: 2 pins over 320 ps at SS** (`wire4624/A` 468.5 ps, `wire11925/A` 324.4 ps), 1 at TT and FF; capacitance passes | release |
-| top routing and LVS | clean | routing 0 violations, 0 opens, 0 shorts; LVS pass (metal and vias traced to the cells' pins; no device deck for the kit) | release |
-| top DRC (deck on 251 of 1,254 windows) | clean | **7 V7.AUX.1** at (209.1, 323.4 um) | release |
-| top static IR, VDD / VSS / VDD_PC | at most 1.8% | 1.497% / 1.721% / 1.589% | release |
-| flat static IR at 1.25 times the peak power, VDD / VDD_PC / VSS | at most 3% | 1.871% / 2.206% / 2.393% (estimate: SRAM and regfile currents from the specification) | release, `ir-maps` |
-| top power at TT, workload | | 200.73 mW (slices at 39.96 mW each; regfiles estimate) | release |
-| scan chains | one domain each, at most 1,500 flops | 24 slice chains of 937 to 938 (6 a slice), top clk 5 of 1,227, reg_clk 49 | placed slice and top at f04155c (`make slice-check`, `make top-check`), CI |
-| scan shift simulation, every chain | every pattern out equal | **fail before any shift** on the release netlist (29 chains): 2 scan flops of the top netlist in no chain (`u_reg_port.u_req_sync`) | release, `scan-sim` |
-| four-state reset simulation (Icarus) | no control output unknown | pass on the RTL and the synthesized top (slices as RTL), both resets and each alone | release, `reset-sim` |
-| rail-off netlist simulation | no always-on bit unknown, no update lost | pass: 4,180 requests answered, 0 mismatches, 0 cycles with unknown always-on state, 0 link errors | release, `rail-off-sim` |
-| memory BIST in netlist simulation, 36 SRAMs | pass | pass | release, `bist-sim` |
-| clamps once, cells on their rails | pass | pass: 1,348 clamps, every cell on its rail | release, `clamp-check` |
-| SLVT share, channels | at most 25%, at most 12 um | 0% at both levels; widest channel 11.99 um | release, `cell-check` |
-| flat timing across the hierarchy, func and shift at SS and FF | pass | **fail at func SS**: setup -12.5 ps (hold +6.6 ps); func FF +172.4 / +4.4 ps, shift SS +889.7 / +6.6 ps, shift FF +1,013.2 / +4.4 ps (setup / hold) | release, `flat-timing` |
-| slice cells (sign-off bar 1.5 x 48,000) | 72,000 | 37,956 synthesized, 44,195 placed | sixth clone |
-| top cells (sign-off bar 1.5 x 24,000) | 36,000 | 26,984 synthesized, 24,815 placed (buffers and ties aside) | release |
+| hit latency, one hit without contention | at most 9 cycles | 8 | release 1.1 (top sign-off, bench); 1d8e712 (`make bench`) |
+| hit throughput, sustained stream over the slices | at least 1,000 per 1,000 cycles | 1,000 | release 1.1; 1d8e712 (`make bench`) |
+| slice throughput, every hit on one slice | at least 500 per 1,000 cycles | 500; 1,000 alternating over two slices and rotating over three | release 1.1 (goal `bench_slice_ops_per_kcycle`); 1d8e712 (`make bench`); 333 on the RTL of release 1.0 |
+| bench runs (16, from the specification) | all pass | 16 of 16 | release 1.1; seeds 1 to 12: `make bench-seeds` at 745de76 (RTL of release 1.0) |
+| mutants, top level | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; survivors 15 and 102 proved equivalent to the RTL by k-induction (102 under two stated assumptions) | release 1.1; proofs by `make mutant-proofs` at 3508d53 (`runs/lpc_top_mutants.rst`) |
+| mutants, slice level | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (18 of 20 by the design's own bench: survivors 10 and 93 proved equivalent at the slice's outputs, 90 caught only by the slice's own bench) | release 1.1; proofs by `make mutant-proofs` at 3508d53 (`runs/lpc_slice_mutants.rst`) |
+| coverage, lines and branches | 90% | top 100% (1,342) and 100% (612), one exclusion of 2 points (the rail sequencer's unused state codes); slice 100% (556) and 100% (270) | release 1.1 |
+| function, structure, crossings, equivalence to RTL and synthesis, gate simulation (synthesized and final netlists) | pass | pass at both levels | release 1.1 |
+| slice setup slack, func, SS / TT / FF | at least 0 | +31.8 / +236.6 / +308.1 ps | release 1.1 |
+| slice hold slack, SS / TT / FF | at least 0 | +32.4 / +21.7 / +10.3 ps | release 1.1 |
+| slice clocks: latency (SS), skew, port skew, clock slew | as the limits | 339.1 ps, 92.9 ps, 57.0 ps at FF (limit 58.8), 22.2 ps | release 1.1 |
+| slice slew and capacitance | Liberty and SDC limits | pass (worst slew 281.3 ps at SS) | release 1.1 |
+| slice DRC, LVS, routing | clean | DRC pass (258 rules), LVS pass, routing 0 violations | release 1.1 |
+| slice static IR, VDD and VSS | at most 0.6% | 0.253%, 0.214% | release 1.1 |
+| slice power at TT, workload | | 40.59 mW (estimate) | release 1.1 |
+| top setup slack, func, SS / TT / FF | at least 0 | +29.4 (output `axi_bready`; +31.2 ps at registers) / +126.9 / +184.8 ps | release 1.1 |
+| top setup slack, shift, SS / TT / FF | at least 0 | +655.1 / +1,063.1 / +1,082.8 ps | release 1.1 |
+| top hold slack, func and shift, SS / TT / FF | at least 0 | +29.1 / +13.2 / +0.9 ps | release 1.1 |
+| top clocks: port skew (clk, SS), clock slew (TT) | 58.8 ps, 60 ps | 40.8 ps, 41.2 ps; every clock item passes | release 1.1 |
+| top slew and capacitance | Liberty and SDC limits | pass: 0 pins over (worst slew `wire11323/A` 291.4 ps at SS against 320 ps) | release 1.1 |
+| top routing and LVS | clean | routing 0 violations, 0 opens, 0 shorts; LVS pass (metal and vias traced to the cells' pins; no device deck for the kit) | release 1.1 |
+| top DRC (deck on 251 of 1,254 windows) | clean | 0 violations (258 rules) | release 1.1 |
+| top static IR, VDD / VSS / VDD_PC | at most 1.8% | 1.517% / 1.748% / 1.614% | release 1.1 |
+| flat static IR at 1.25 times the peak power, VDD / VDD_PC / VSS | at most 3% | 1.896% / 2.334% / 2.452% (estimate: SRAM and regfile currents from the specification) | release 1.1, `ir-maps` |
+| top power at TT, workload | | 204.09 mW (slices at 40.59 mW each; regfiles estimate) | release 1.1 |
+| scan chains | one domain each, at most 1,500 flops | 24 slice chains of 937 to 938 (6 a slice), top clk 5 of 1,227, reg_clk 49 | placed slice and top at f04155c (`make slice-check`, `make top-check`), CI; release 1.1 (`scan-sim`, lengths 49 to 1,227) |
+| scan shift simulation, every chain | every pattern out equal | pass: 30 chains, random and four-state patterns, 0 failed | release 1.1, `scan-sim` |
+| four-state reset simulation (Icarus) | no control output unknown | pass on the RTL and the synthesized top (slices as RTL), both resets and each alone | release 1.1, `reset-sim` |
+| rail-off netlist simulation | no always-on bit unknown, no update lost | pass: 4,186 requests answered, 0 mismatches, 0 cycles with unknown always-on state, 0 link errors | release 1.1, `rail-off-sim` (at 2358e5f) |
+| memory BIST in netlist simulation, 36 SRAMs | pass | pass: 36 of 36 macros exercised, BIST_FAIL 0 | release 1.1, `bist-sim` (at 2358e5f) |
+| clamps once, cells on their rails | pass | pass: 1,348 clamps, every cell on its rail | release 1.1, `clamp-check` |
+| SLVT share, channels | at most 25%, at most 12 um | 0.00% at both levels (1 SLVT cell of 39,327 at the top); widest channel 11.99 um | release 1.1, `cell-check` |
+| flat timing across the hierarchy, func and shift at SS and FF | pass | **fail at func FF and shift FF**: hold -5.7 ps (total -10.3 ps) on four paths from `scan_in` ports into the slices' first chain flops; func SS +27.5 / +15.9 ps, shift SS +655.1 / +15.9 ps (setup / hold) | release 1.1, `flat-timing` |
+| slice cells (sign-off bar 1.5 x 48,000) | 72,000 | 37,956 synthesized, 33,913 in the final layout (buffers and ties aside) | release 1.1 |
+| top cells (sign-off bar 1.5 x 24,000) | 36,000 | 29,495 synthesized, 27,142 in the final layout (buffers and ties aside) | release 1.1 |
 | slice starting utilization, aspect ratio | 53%, at most 1.5 | 53.4%, 1.44 | `make slice-check` at f04155c |
-| die area (outline of the RTL freeze) | slice at most 22,170 um2, top at most 122,300 um2 | slice 178.470 x 124.200 um (22,166 um2), top 216.000 x 566.190 um (122,297 um2) | release |
+| die area (outline of the RTL freeze) | slice at most 22,170 um2, top at most 122,300 um2 | slice 178.470 x 124.200 um (22,166 um2), top 216.000 x 566.190 um (122,297 um2) | release 1.1 |
 
 ### Hand-off views
 
 `make handoff` writes these into `build/handoff/` from the release build and reads them back in fresh
-sessions (OpenROAD per corner, flat OpenSTA with the slice's SPEF on each instance, KLayout); the read-back
-passed on every view, and `make handoff-check-case` on the same build failed on each of its bad views as it
-should (`runs/release_1_0.rst`). Nothing of it is committed.
+sessions (OpenROAD per corner, flat OpenSTA with the slice's SPEF on each instance, KLayout). On the
+release 1.1 build (457 s, 44 files, 1,780 MB) the read-back passed on every view, and
+`make handoff-check-case` on the same build failed on each of its bad views as it should
+(`runs/make_signoff.rst`, sixth clone). Nothing of it is committed.
 
 | view | files |
 |---|---|
-| top layout | `lpc_top/lpc_top.gds` with the slice's layout merged in (macros as empty cells), `lpc_top/lpc_top.lef` (abstract, 1,287 pins cut out of the obstructions) |
+| top layout | `lpc_top/lpc_top.gds` with the slice's layout merged in (macros as empty cells), `lpc_top/lpc_top.lef` (abstract, 1,289 pin shapes cut out of the obstructions) |
 | top timing | `lpc_top/lpc_top_SS.lib`, `_TT.lib`, `_FF.lib`, one OpenROAD session a corner from an SDC without driving cells (estimate: typical-only SRAM and regfile arcs) |
 | top netlists | `lpc_top/lpc_top.v`, `lpc_top/lpc_slice.v` |
 | top parasitics | `lpc_top/spef/lpc_top_{SS,TT,FF}.spef` and `u_slice0` to `u_slice3` at each corner |
@@ -145,93 +130,62 @@ should (`runs/release_1_0.rst`). Nothing of it is committed.
 
 RTL freeze: the RTL is frozen at commit 347e525 (`runs/rtl_freeze.rst`). A later RTL change needs a reason
 from a report or a failing test, named in its commit. Since then the register port's synchronizers take
-only their own domain's reset (976c773, `runs/reg_port_reset.rst`), and since the release the slice
+only their own domain's reset (976c773, `runs/reg_port_reset.rst`), and since release 1.0 the slice
 credits, STATUS[12] and the top's scan chains have changed (fd6ba04, 3508d53, f04155c; see above).
 
-`make signoff` from a clean checkout (`runs/make_signoff.rst`) has run to the end four times: twice in the
+`make signoff` from a clean checkout (`runs/make_signoff.rst`) has run to the end five times: twice in the
 earlier outline (10e1509 and c5fd8d5), and in the present outline at 9776bec (stopped after the top's first
-ECO round when its machine was lost) and at af874f0, the release. Every run signed the slice off. The top
-is not signed off.
+ECO round when its machine was lost), at af874f0 (release 1.0, top not signed off) and in the sixth clone
+(release 1.1, both levels SIGNOFF PASS). A whole `make signoff` takes about nine hours on this machine
+(slice layout 3.75 hours, top layout and ECO 4 hours, sign-off steps 1.25 hours), more than one working
+session, so it ends only if its build folder is kept between sessions.
 
 Closed:
-- the specification, interface and review table (item 10, the link slew, stays open with the top's slew);
-  the Murphi protocol models (`make model`);
+- the specification, interface and review table; the Murphi protocol models (`make model`);
 - the full RTL of both levels with synchronous resets everywhere but the synchronizer flops, and 30 scan
-  ports; the self-checking testbench (12 runs) and the slice's own bench; coverage at 100% with one stated
+  ports; the self-checking testbench (16 runs) and the slice's own bench; coverage at 100% with one stated
   exclusion; mutants over both bars at both levels, with the four survivors proved equivalent at their
   outputs (`make mutant-proofs`) and slice mutant 90 caught by the slice's bench;
-- scan stitching by placement at both levels, with the chain report and CI's chain checks;
+- one slice at one operation every two cycles (500 hits per 1,000 cycles on one slice, 1,000 on two and
+  three) and STATUS[12] cleared by ON in LOST, in the RTL, the bench and the release 1.1 sign-off;
+- scan stitching by placement at both levels (five `clk` chains at the top), with the chain report and CI's
+  chain checks; every one of the 30 chains shifted in netlist simulation (`scan-sim`);
 - both levels' flows from an empty build folder, with a scripted ECO in rounds of repair, route and
   extraction that judges no net on wire-load models (it fails on EST-0027), keeps a finished round when a
-  `make signoff` is cut between rounds, and since 2365a64 takes no round whose route left a violation;
-  since f332f01 a last ECO after the rounds steps cells on failing paths to a faster threshold twin
-  without moving a cell or a wire, and a round routes every net over a limit on its new guides
+  `make signoff` is cut between rounds, takes no round whose route left a violation, and ends with a last
+  ECO that steps cells on failing paths to a faster threshold twin without moving a cell or a wire
   (`runs/lpc_top_last_eco.rst`);
-- the slice signed off in `make signoff` (SIGNOFF PASS at 9776bec, 489a0c9 and af874f0);
-- the top in the freeze outline (216 x 566.19 um, twelve bump rows) routed with no violation, LVS clean,
-  and within the static IR limit on every rail, at sign-off (release run);
-- flat static IR at 1.25 times the peak power within 3% on every rail (release run);
-- the top's hold at every corner in its own sign-off (+9.1 ps at FF) and in flat timing (+4.4 ps at func
-  FF), since the slices' balance point moved to their port registers' mean (`runs/lpc_top_balance_point.rst`);
-- the register port's reset change (976c773) in gate simulation, equivalence and the crossings check on the
-  release netlist;
+- the slice and the top signed off (SIGNOFF PASS) in the release 1.1 run: the top's setup, slew and DRC
+  rows of release 1.0 hold no miss any more (setup +29.4 ps, 0 slew pins, 0 DRC violations), and the top
+  is routed with no violation, LVS clean and within the static IR limit on every rail;
+- flat static IR at 1.25 times the peak power within 3% on every rail;
+- the register port's reset change (976c773) in gate simulation, equivalence and the crossings check;
 - the project's own scan shift, four-state reset, rail-off, BIST, clamp and cell checks, flat timing and IR
-  maps, each shown failing on a case under `tests/cases`;
-- `make handoff` with its read-back and its bad case, run on the release build, and the integration notes
-  (`doc/integration.rst`);
-- one slice at one operation every two cycles and STATUS[12] cleared by ON in LOST, in the RTL and the
-  bench (`make bench` and the function runs at 950f3b1); five `clk` chains at the top, checked on the
-  placed design;
+  maps, each shown failing on a case under `tests/cases`; all but flat timing pass on release 1.1;
+- `make handoff` with its read-back and its bad case on the release 1.1 build, and the integration notes
+  (`doc/integration.rst`); `make top-vt-case` on the same build (the last ECO fails its bad case);
 - the documents' statements on W beats against AWs, the AXI skids on an unrequested loss, the edge that
   enters POWERING_OFF, the register port's transfer bounds and edge, and the victim rules;
-- the top's pending slew row keyed to the slew items alone, so that a capacitance, fanout or port-buffer
-  miss fails the run;
-- the slice signed off on the present RTL (SIGNOFF PASS in the sixth clone of `runs/make_signoff.rst`);
 - the specification's flush bound with several slices writing back at once (design review case 25): the
   write channel's three cycles a line and the memory's hold cycles are in the bound, and the flush run
   holds four slices of 256 dirty lines to it (`runs/flush_bound.rst`).
 
-Open (each measured miss of the release run is a row of `signoff/pending`):
-- The top's layout of the present RTL: no `make signoff` of it has run to the end, so the top is not
-  signed off on it, and the pending rows are those of the release run. The `make signoff` that is running
-  (`runs/make_signoff.rst`, sixth clone) signed the slice off and had routed the top (setup -13.9 ps
-  before the ECO) when this was written. A whole `make signoff` takes about nine hours on this machine, more than one working
-  session, so it ends only if its build folder is kept.
+Open (each measured miss is a row of `signoff/pending`):
+- Flat timing misses hold at func FF and shift FF by 5.7 ps (total -10.3 ps) on four paths from a
+  `scan_in` port of the top to the first flop of a slice chain (worst `scan_in[20]` into `u_slice3`). The
+  top's own sign-off times the slice by its Liberty view and reads these paths as met (hold +0.9 ps at
+  worst, on another path); flat timing of a hardened block reads a few picoseconds less hold than its
+  view. A hold margin for the top's paths into the slices in the ECO, or more hold on the slice's
+  `scan_in` pins in its own flow, would cover it; neither has run. This is the first run of flat timing
+  on this RTL, so it has no earlier attempts.
 - Design review case 24: on a loss that the block did not request, the top's response queues can take
   unclamped slice outputs until the clamps close. The integration notes' timing of `rail_good` covers it;
   no run simulates a loss with the rail already gone.
-- Top setup at func SS: -9.7 ps on 9 endpoints and -12.5 ps at `axi_wvalid` (sign-off's extraction; the
-  flow's own read -38.3 ps). The ECO's third round took the flow's figure to -30.6 ps but left 6 router
-  violations, and was not taken. Flat timing fails on the same output path. The last ECO (f332f01), run
-  on the release database, takes setup to +30.2 ps with 30 threshold swaps and one of the two slew pins
-  under the limit; sign-off's timing group read the same figures on it (setup +30.2 ps, hold +9.1 ps, only
-  `wire4624/A` over the slew limit), and no other group has read it (`runs/lpc_top_last_eco.rst`).
-- Top slew: 2 pins at SS. The column between the slices and the regfiles carries 807 to 935 nets across
-  each cut against 718 vertical tracks, so the global router leads some over the slices on M7. Three
-  router settings and a floorplan with the regfiles at the die's edge did not cure it at global route
-  (`runs/lpc_top_column_room.rst`). The worst pin, `wire4624/A`, was over the limit after round 1 and
-  kept its detour because round 2 resized its driver in place and gave the net its old guides back; since
-  f332f01 such a net is routed on new guides (91.8 um of guides in place of 299 um on the release run's
-  round 2, not yet routed). A repeater in the last ECO was tried and left out: the incremental detailed
-  route walked the whole die each pass and did not clear 211 violations among the kept wires.
-- Top DRC: 7 V7.AUX.1 cuts where the power grid joins a `VDD_PC` M7 stub to an M8 strap that it barely
-  overlaps; the first DRC of the top in this outline. The grid is fixed since 3f51e82 and was rerun at its
-  own stage only.
-- `scan-sim` on the release netlist: two synchronizer flops are scan flops outside every chain. The scan
-  stage is fixed since 2365a64; the chains of the release netlist have not been shifted.
-- The fixes of 2365a64 (ECO choice, synchronizer flops), 3f51e82 (regfile grid) and f332f01 (last ECO,
-  guides of nets over a limit) have not run to the end. A `make signoff` with them (flow files of f332f01)
-  gave the slice SIGNOFF PASS again and routed the top with 0 violations (setup -182.7 ps before the ECO,
-  against -92.7 ps in the release run). Its first ECO round left setup at -120.7 ps (clamp enable to
-  `u_axi.wq_entry`), hold +1.3 ps and 5 slew pins; the second round was running at this commit
-  (`runs/lpc_top_last_eco.rst`). A whole `make signoff` needs
-  about ten hours on this machine, more than one working session. `make top-vt-case` has not run through make (its stage's bad
-  case was run by hand on the release database).
 - The top's constant outputs, unread inputs and clock-domain crossings are listed with their reasons in
   `signoff/lpc_top.toml`. The entry for the slices' static `rd_slot[3:2]` is taken on its reason, which the
   tool does not verify.
 - The earlier slice build's ECO route at 0f44b44 (1,155 router markers after a DRT-1231 fallback) is not
-  explained; the slice's ECO since then has had nothing to mend.
+  explained; the slice's ECO since then has had nothing to mend or has routed clean.
 - Slice mutant 90 is caught only by the slice's own bench, which a release does not count, so the design's
   own bench gives 18 of 20 in the slice's control draw (`runs/lpc_slice_mutants.rst`).
 - The slice is 1.5 times the plan's cell estimate even at the smallest pending table (line-state and
@@ -239,8 +193,8 @@ Open (each measured miss of the release run is a row of `signoff/pending`):
 - The setup repair of the global route stage strings its own buffers one after another at one spot (ten
   on the reset path to `rail_off_req`, about 170 ps, in the run at f332f01). Removing them there made the
   next incremental global route stop with congestion (GRT-0116), so they stay (`runs/lpc_top_last_eco.rst`).
-- Each ECO round routes every net again (about 1.5 hours at the top), since keeping the other nets' wires
-  saved no time and once stopped the router (`flow/lpc_top/eco.tcl`).
+- Each ECO round routes every net again (about 70 minutes at the top, 100 at the slice), since keeping the
+  other nets' wires saved no time and once stopped the router (`flow/lpc_top/eco.tcl`).
 
 ## Layout
 
