@@ -57,7 +57,7 @@ reset acted only at a clock edge, and the AXI read skid kept that unknown (`runs
 clone). The model now drives its reset values from time 0 (2358e5f), and both simulations pass on the
 release netlists; the rail-off bad cases still fail as they should.
 
-Release 1.0 (commit af874f0, tag `v1.0`, `runs/release_1_0.rst`) was the RTL before these changes; its
+Release 1.0 (commit af874f0, `runs/release_1_0.rst`) was the RTL before these changes; its
 top was not signed off (setup, slew, one DRC rule and the scan shift check). The README of that commit
 gives its figures.
 
