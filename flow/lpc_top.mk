@@ -137,12 +137,12 @@ $(TOP_DIR)/6_fill.odb: $(TOP_DIR)/stamps/fill
 # The last ECO then steps cells on the paths still failing to a faster threshold and gives a net still over
 # the slew limit a repeater, with only the split nets routed, and writes the final database.
 $(TOP_DIR)/stamps/eco: top-force | $(TOP_DIR)/6_fill.odb
-	$(call top_stamp,$(TOP_DIR)/6_fill.odb $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/fill_cells.tcl $(TOP_REPORTS))
+	$(call top_stamp,$(TOP_DIR)/6_fill.odb $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/extracted.tcl $(TOP_SCRIPTS)/fill_cells.tcl $(TOP_REPORTS))
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/stamps/eco
 	$(call top_stage,eco,6_eco)
 
 $(TOP_DIR)/stamps/vt: top-force | $(TOP_DIR)/6_eco.odb
-	$(call top_stamp,$(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco_after.spef $(TOP_SCRIPTS)/vt.tcl $(TOP_SCRIPTS)/fill_cells.tcl $(TOP_REPORTS))
+	$(call top_stamp,$(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco_after.spef $(TOP_SCRIPTS)/vt.tcl $(TOP_SCRIPTS)/extracted.tcl $(TOP_SCRIPTS)/fill_cells.tcl $(TOP_REPORTS))
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/vt
 	$(call top_stage,vt,final)
 

@@ -156,6 +156,7 @@ if {![info exists ::env(ECO_ROUND)]} {
 set round $::env(ECO_ROUND)
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/clocks.tcl
+source $::env(FLOW_SCRIPTS)/extracted.tcl
 if {$round == 1} {
   set database $build/6_fill.odb
   set spef $build/5_route.spef
@@ -163,7 +164,8 @@ if {$round == 1} {
   set database $build/6_eco_round[expr {$round - 1}].odb
   set spef $build/6_eco_round[expr {$round - 1}].spef
 }
-load_stage $database 1
+# The SDC is read with the SPEF, after the global route (extracted.tcl).
+load_extracted $database $spef
 source $::env(FLOW_SCRIPTS)/fill_cells.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -225,8 +227,8 @@ global_route -congestion_iterations 50 -allow_congestion \
 
 # EXTRACTED TIMING BEFORE THE ROUND
 # The global route gives every net its estimated parasitics (setup -45.1 ps where the SPEF reads
-# -146.1 ps), so the SPEF is read after it.
-foreach corner {slow fast} { read_spef -corner $corner $spef }
+# -146.1 ps), so the SPEF is read after it, and the SDC with it.
+read_extracted_constraints
 if {$round == 1} {
   report_stage 6_eco_before
   report_clocks 6_eco_before

@@ -12,8 +12,9 @@
 # 211 violations among the kept wires, and had cleared none of them when stopped 30% into its second pass.
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/clocks.tcl
+source $::env(FLOW_SCRIPTS)/extracted.tcl
 set start [clock seconds]
-load_stage $build/6_eco.odb 1
+load_extracted $build/6_eco.odb $build/6_eco_after.spef
 source $::env(FLOW_SCRIPTS)/fill_cells.tcl
 
 # SLVT CELLS
@@ -23,7 +24,7 @@ source $::env(FLOW_SCRIPTS)/fill_cells.tcl
 read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
-foreach corner {slow fast} { read_spef -corner $corner $build/6_eco_after.spef }
+read_extracted_constraints
 report_stage 6_vt_before
 
 set block [ord::get_db_block]
@@ -117,11 +118,15 @@ proc endpoint_slack {name} {
 }
 
 # A swap is kept when the endpoint gains at least vt_min_gain, the slow corner's setup WNS does not drop,
-# hold stays above the floor (the fast corner's starting WNS less vt_hold_allowance, and never below 0)
-# and no new slew violation appears.
+# hold stays above the floor and no new slew violation appears. The floor is the fast corner's starting
+# WNS less vt_hold_allowance, but not below 0; a starting WNS below 0, which the hold margin at the slices'
+# clk pins can give (extracted.tcl), is itself the floor, so that a swap never worsens it and the swaps
+# are not all refused (a trial on the release 1.1 database with a margin of 12 ps read -8.8 ps, and kept
+# none of 18 swaps).
 set vt_hold_allowance 3.0
 set vt_min_gain 0.5
-set hold_floor [expr {max(0.0, [dict get $before hold_fast] - $vt_hold_allowance)}]
+set hold_start [dict get $before hold_fast]
+set hold_floor [expr {min($hold_start, max(0.0, $hold_start - $vt_hold_allowance))}]
 set swaps {}
 proc try_swap {inst endpoint} {
   set old [$inst getMaster]
