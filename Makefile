@@ -109,7 +109,7 @@ integration-tables:
 	  TABLES_RUN="$(TABLES_RUN)" openroad -no_init -no_splash -threads 1 -exit scripts/integration_tables.tcl
 
 # CONTINUOUS INTEGRATION
-ci: function slice-ci top-ci
+ci: function slice-ci top-ci slice-boundary-case
 
 # SIGN-OFF (outside CI)
 # Both levels from synthesis to GDS, the sign-off command on the slice and then the top, and the project's
@@ -118,11 +118,13 @@ ci: function slice-ci top-ci
 # Groups run one after another. Within a group the lanes (joined by +) run side by side and the steps of a
 # lane (joined by commas) one after another, each step with its own log: the top's synthesis needs no
 # slice, the slice's sign-off run reads nothing that the top's layout writes, and the own scripts read
-# the final databases and netlists. The IR maps and flat timing read what the top's sign-off run writes.
+# the final databases and netlists. The IR maps, flat timing and the slice boundary read what the top's
+# sign-off run writes.
 # The sign-off steps take the layouts as built (SIGNOFF_BUILT), so that a stage that failed is not run
 # again by every later step.
 SIGNOFF_STEPS := slice-layout+top-synth slice-signoff+top-final \
-                 top-signoff+scan-sim,reset-sim,rail-off-sim,bist-sim,clamp-check,cell-check ir-maps,flat-timing
+                 top-signoff+scan-sim,reset-sim,rail-off-sim,bist-sim,clamp-check,cell-check \
+                 ir-maps,flat-timing+slice-boundary
 
 signoff:
 	@mkdir -p $(BUILD)/signoff

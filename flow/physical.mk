@@ -29,7 +29,7 @@ FLAT_TIMING = FLAT_TOP=$(SIGNOFF_TOP) FLAT_SLICE=$(SIGNOFF_SLICE) FLAT_BUILD=$(P
               sta -no_init -no_splash -threads $(PHYSICAL_THREADS) -exit scripts/flat_timing.tcl
 
 .PHONY: clamp-check clamp-check-case cell-check cell-check-case ir-maps ir-maps-case ir-flat-case flat-timing \
-        flat-timing-case physical-checks
+        flat-timing-case slice-boundary slice-boundary-case physical-checks
 
 physical-checks: clamp-check cell-check ir-maps flat-timing
 
@@ -139,6 +139,54 @@ flat-timing:
 	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
+
+# SLICE BOUNDARY
+# The worst hold and setup slack through each slice input pin, flat and with the slices as their Liberty
+# views as the top's sign-off times them, in each mode at each corner, and the two compared
+# (scripts/slice_boundary.py). The check fails if the view reads a pin's hold better than flat timing by
+# more than the hold margin that the top's ECO keeps at the slices' clk pins (flow/lpc_top/extracted.tcl).
+# Each mode's four sessions run side by side.
+SLICE_VIEWS_DIR ?= build/lpc_slice/views
+BOUNDARY_DIR    := $(PHYSICAL_DIR)/boundary
+SLICE_HOLD_MARGIN := $(shell sed -n 's/^set slice_hold_margin \([0-9.]*\) .*/\1/p' flow/lpc_top/extracted.tcl)
+# Four sessions at a time, beside flat timing in make signoff.
+BOUNDARY_THREADS := 2
+BOUNDARY_STA     = FLAT_TOP=$(SIGNOFF_TOP) FLAT_SLICE=$(SIGNOFF_SLICE) \
+                   sta -no_init -no_splash -threads $(BOUNDARY_THREADS) -exit scripts/flat_timing.tcl
+slice-boundary:
+	@mkdir -p $(BOUNDARY_DIR)
+	@for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    case $$corner in SS) role=slow;; TT) role=typical;; FF) role=fast;; esac; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_BUILD=$(BOUNDARY_DIR)/flat_$${mode}_$$corner \
+	      FLAT_PINS=$(BOUNDARY_DIR)/flat_$${mode}_$$corner.txt $(BOUNDARY_STA) > $(BOUNDARY_DIR)/flat_$${mode}_$$corner.log 2>&1 & \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_BUILD=$(BOUNDARY_DIR)/view_$${mode}_$$corner \
+	      FLAT_SLICE_VIEW=$(SLICE_VIEWS_DIR)/lpc_slice_$$role.lib FLAT_PINS=$(BOUNDARY_DIR)/view_$${mode}_$$corner.txt \
+	      $(BOUNDARY_STA) > $(BOUNDARY_DIR)/view_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@python3 scripts/slice_boundary.py $(BOUNDARY_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --hold-margin $(SLICE_HOLD_MARGIN) | tee $(BOUNDARY_DIR)/summary.txt; exit $${PIPESTATUS[0]}
+
+# The comparison must fail on a pin that one file lacks and on a hold difference over the margin.
+slice-boundary-case:
+	@mkdir -p $(PHYSICAL_DIR)
+	@python3 scripts/slice_boundary.py tests/cases/slice_boundary_good --modes func --corners FF --hold-margin 7.5 \
+	  > $(PHYSICAL_DIR)/slice_boundary_case.log 2>&1 \
+	  || { cat $(PHYSICAL_DIR)/slice_boundary_case.log; echo "slice-boundary-case: the good files failed"; exit 1; }
+	@if python3 scripts/slice_boundary.py tests/cases/slice_boundary_good --modes func --corners FF --hold-margin 7.4 \
+	    > $(PHYSICAL_DIR)/slice_boundary_case.log 2>&1; then \
+	  echo "slice-boundary-case: a hold difference of 7.5 ps passed a margin of 7.4 ps"; exit 1; fi
+	@grep -q "^FAIL: the hold margin of 7.4 ps does not cover +7.5 ps (func FF u_slice0/scan_in\[0\])" \
+	  $(PHYSICAL_DIR)/slice_boundary_case.log \
+	  || { cat $(PHYSICAL_DIR)/slice_boundary_case.log; echo "slice-boundary-case: the difference was not reported"; exit 1; }
+	@if python3 scripts/slice_boundary.py tests/cases/slice_boundary_bad --modes func --corners FF --hold-margin 24 \
+	    > $(PHYSICAL_DIR)/slice_boundary_case.log 2>&1; then \
+	  echo "slice-boundary-case: a pin in one file only passed"; exit 1; fi
+	@grep -q "^FAIL: func FF: 1 pins in one file only" $(PHYSICAL_DIR)/slice_boundary_case.log \
+	  || { cat $(PHYSICAL_DIR)/slice_boundary_case.log; echo "slice-boundary-case: the missing pin was not reported"; exit 1; }
+	@echo "slice-boundary-case: the difference over the margin and the missing pin fail as they should"
 
 flat-timing-case:
 	@mkdir -p $(PHYSICAL_DIR)/flat

@@ -10,6 +10,11 @@ set top_out [setting FLAT_TOP build/signoff/lpc_top]
 set slice_out [setting FLAT_SLICE build/signoff/lpc_slice]
 set build [setting FLAT_BUILD build/physical/flat]
 set path_count [setting FLAT_PATHS 5]
+# FLAT_SLICE_VIEW times each slice by this Liberty view instead of its netlist and SPEF, as the top's
+# sign-off does; FLAT_PINS writes the worst hold and setup slack through each slice input pin to a file.
+# scripts/slice_boundary.py compares the two.
+set slice_view [setting FLAT_SLICE_VIEW ""]
+set pins_file [setting FLAT_PINS ""]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set sdc_files {func flow/lpc_top.sdc shift flow/lpc_top_shift.sdc}
 set roles {SS slow TT typical FF fast}
@@ -51,13 +56,23 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
   lappend libraries $platform/$macro.lib
 }
-foreach file [concat $top_netlist $slice_netlist $top_spef $slice_spef $sdc $libraries] {
+if {$slice_view ne ""} {
+  lappend libraries $slice_view
+  set slice_files {}
+} else {
+  set slice_files [list $slice_netlist $slice_spef]
+}
+foreach file [concat $top_netlist $top_spef $slice_files $sdc $libraries] {
   if {![file readable $file]} { fail "missing $file" }
 }
 if {[llength $failures]} finish
 puts "mode $mode, corner $corner"
 puts "top   $top_netlist, $top_spef"
-puts "slice $slice_netlist, $slice_spef"
+if {$slice_view ne ""} {
+  puts "slice view $slice_view"
+} else {
+  puts "slice $slice_netlist, $slice_spef"
+}
 
 # LIBRARIES
 # An ICG whose enable or test enable is held at 1 passes no rising edge in OpenSTA, because the condition on
@@ -79,7 +94,7 @@ foreach file $libraries {
 }
 
 # NETLISTS
-read_verilog $slice_netlist
+if {$slice_view eq ""} { read_verilog $slice_netlist }
 read_verilog $top_netlist
 if {[catch {link_design lpc_top} message]} {
   fail "link: $message"
@@ -95,7 +110,13 @@ foreach inst [get_cells -hierarchical *] {
 }
 foreach slice $slices {
   set cell [get_cells -quiet $slice]
-  if {$cell eq "" || ![get_property $cell is_hierarchical]} { fail "$slice is not linked to the slice netlist" }
+  if {$slice_view ne ""} {
+    if {$cell eq "" || [get_property $cell ref_name] ne "lpc_slice" || [get_property $cell is_hierarchical]} {
+      fail "$slice is not linked to the slice view"
+    }
+  } elseif {$cell eq "" || ![get_property $cell is_hierarchical]} {
+    fail "$slice is not linked to the slice netlist"
+  }
 }
 puts "$leaves leaf cells"
 if {[info exists ::env(FLAT_CASE)]} {
@@ -131,6 +152,7 @@ proc readable_copy {file} {
 
 proc read_parasitics {} {
   read_spef $::top_copy
+  if {$::slice_view ne ""} return
   foreach slice $::slices {
     read_spef -path $slice $::slice_copy
   }
@@ -138,7 +160,7 @@ proc read_parasitics {} {
 # The parasitics are read ahead of the SDC, as in sign-off, because the SDC measures the clock arrivals
 # for its port budgets as it is read.
 set top_copy [readable_copy $top_spef]
-set slice_copy [readable_copy $slice_spef]
+if {$slice_view eq ""} { set slice_copy [readable_copy $slice_spef] }
 read_parasitics
 
 # CONSTRAINTS
@@ -154,7 +176,7 @@ set ::clock_tree_built 1
 # their registers, which the top's tree clocks apart from its own, would move the mean and with it every
 # port budget. The register lists are held to the top's own registers while the SDC is read, so that
 # both runs judge one budget.
-set macro_cells {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64}
+set macro_cells {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 lpc_slice}
 proc top_register {inst} {
   expr {[$inst parent] eq [sta::top_instance] && [[$inst cell] name] ni $::macro_cells}
 }
@@ -294,6 +316,35 @@ foreach {kind side} {setup max hold min} {
       -format end -digits 1
     report_checks -path_delay $side -through $pins -group_path_count 1 -fields {slew cap} -digits 1
   }
+}
+
+# SLACK THROUGH EACH SLICE INPUT PIN
+# In ps, hold then setup, or "none" where no constrained path passes. A slice's own view ends its paths at
+# the pin, so there the paths are taken to the pin. clk is left out, and so are the supplies, which the
+# view gives as plain input pins.
+if {$pins_file ne ""} {
+  set channel [open $pins_file w]
+  puts $channel "# pin hold_ps setup_ps, $mode $corner, [expr {$slice_view ne "" ? "slice view" : "flat"}]"
+  foreach pin $inputs {
+    set name [get_full_name $pin]
+    if {[regexp {/(clk|VDD|VSS)$} $name]} continue
+    set line $name
+    foreach side {min max} {
+      if {$slice_view ne ""} {
+        set ends [find_timing_paths -path_delay $side -to $pin -group_path_count 1 -endpoint_path_count 1]
+      } else {
+        set ends [find_timing_paths -path_delay $side -through $pin -group_path_count 1 -endpoint_path_count 1]
+      }
+      if {[llength $ends]} {
+        append line [format " %.2f" [expr {[[lindex $ends 0] slack] * 1e12}]]
+      } else {
+        append line " none"
+      }
+    }
+    puts $channel $line
+  }
+  close $channel
+  puts "slack through [llength $inputs] slice input pins written to $pins_file"
 }
 
 # WORST PATHS
