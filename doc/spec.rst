@@ -1149,6 +1149,10 @@ These scripts cover what the sign-off command does not measure:
 * flat timing of the routed top with the routed slices, with the port budgets
   counted from the mean clock arrival at the top's own registers, as in the
   top's sign-off
+* the slice boundary: the worst hold and setup slack through each slice input
+  pin, flat and with the slices as their Liberty views, where the view may
+  read a pin's hold better than flat timing by no more than the hold margin
+  that the top's ECO keeps at the slices' ``clk`` pins
 * rail-off netlist simulation: flush, isolate and drop ``VDD_PC`` (slice
   outputs forced unknown) with the link running, restore and rerun the
   workload, with no always-on flop or port unknown and no update lost

@@ -242,6 +242,7 @@ top-eco-case: $(TOP_DIR)/6_fill.odb
 	@ln -s $(abspath $(TOP_DIR))/6_fill.odb $(abspath $(TOP_DIR))/5_route.spef $(TOP_DIR)/eco_case/
 	@if FLOW_SCRIPTS=$(TOP_SCRIPTS) TOP_BUILD=$(TOP_DIR)/eco_case TOP_THREADS=$(TOP_THREADS) TOP_SDC=flow/lpc_top.sdc \
 	    SLICE_LIB_SLOW=$(TOP_SLICE_VIEWS)/lpc_slice_slow.lib SLICE_LIB_FAST=$(TOP_SLICE_VIEWS)/lpc_slice_fast.lib \
+	    SLICE_BALANCE=$(TOP_SLICE_VIEWS)/clock_balance.txt \
 	    TOP_ECO_CASE=tests/cases/top_eco_wire_load.tcl openroad -no_init -threads $(TOP_THREADS) \
 	    -exit $(TOP_SCRIPTS)/eco.tcl > $(TOP_DIR)/eco_case/logs/eco.log 2>&1; then \
 	  echo "top: the ECO passed tests/cases/top_eco_wire_load.tcl"; exit 1; fi

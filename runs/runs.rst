@@ -509,6 +509,16 @@ before routing. Area is the placed instance area, macros included.
      - 0 (sign-off deck, 258 rules), 0 router violations
      - 5,579 of cells without the macros and slices (sign-off's cell_area_um2)
      - `make_signoff <make_signoff.rst>`__
+   * - lpc_top in make signoff (sixth clone, third start), ECO rounds 1 to 3 with sign-off's port budgets and a 24 ps hold margin at the slices' clk pins, the last ECO; sign-off with --record
+     - 24d39f0 (flow); sign-off steps at de86d20
+     - GDS and views; sign-off SIGNOFF PASS; flat timing pass; slice boundary fail (25.7 ps against the 24 ps margin at SS)
+     - +32.6 (sign-off, SS; +33.5 at registers)
+     - 0
+     - +5.7 ps (sign-off, FF); +22.9 ps into the slices (flat timing, FF)
+     - 0
+     - 0 (sign-off deck, 258 rules), 0 router violations
+     - 5,583 of cells without the macros and slices (sign-off's cell_area_um2)
+     - `make_signoff <make_signoff.rst>`__, `slice_boundary <slice_boundary.rst>`__
 
 Bench
 -----

@@ -23,16 +23,16 @@ lpc_top,bench_hit_ops_per_kcycle,1000
 lpc_top,bench_peak_end_ns,14110
 lpc_top,bench_peak_start_ns,7054
 lpc_top,bench_slice_ops_per_kcycle,500
-lpc_top,cell_area_um2,5578.96
+lpc_top,cell_area_um2,5583.48
 lpc_top,core_area_um2,121875
 lpc_top,die_area_um2,122297
 lpc_top,excepted_endpoints,12717
 lpc_top,exceptions,16
-lpc_top,hold_slack_ns,0.000886
+lpc_top,hold_slack_ns,0.005723
 lpc_top,max_delays_ns,13.176
 lpc_top,period_ns,1.176
-lpc_top,power_mw,204.089
-lpc_top,setup_slack_ns,0.029402
+lpc_top,power_mw,204.091
+lpc_top,setup_slack_ns,0.032608
 lpc_top,synth_cells,29495
 lpc_top,timed_endpoints,34731
-lpc_top,wire_length_um,698181
+lpc_top,wire_length_um,698289

@@ -99,3 +99,48 @@ The last ECO refused every threshold swap once the fast corner's hold WNS began 
 was never below 0), which the margin can give: on the release database with a margin of 12 ps it read
 -8.8 ps and kept none of 18 swaps. The floor is now the starting WNS when that is below 0; the same trial
 then kept 17 swaps (setup +22.3 to +31.2 ps).
+
+Release 1.2: the ECO again with both changes
+--------------------------------------------
+
+``make signoff`` (sixth clone, third start, ``runs/make_signoff.rst``) made the top's ECO again at
+24d39f0 on the release 1.1 placement and route. Flat timing passes in both modes at both corners: hold
++5.7 ps at FF (``axi_rdata[117]`` into ``u_axi.r_data[117]``, which sign-off reads alike) and +22.9 ps on
+the paths into the slices, setup +29.1 ps at SS. ``make slice-boundary`` on the same build:
+
+.. list-table:: View less flat, by slice input pin, release 1.2 (func mode; shift mode alike but at the ``scan_en`` pins)
+   :header-rows: 1
+
+   * - check
+     - largest
+     - median
+     - least
+     - worst flat slack
+   * - hold, FF
+     - +12.2 ps (``u_slice0/scan_in[2]``)
+     - -1.6 ps
+     - -18.1 ps
+     - +22.9 ps (``u_slice0/req_id[0]``)
+   * - hold, SS
+     - +25.7 ps (``u_slice0/req_operand[3]``)
+     - +3.3 ps
+     - -23.6 ps
+     - +67.4 ps (``u_slice1/req_line[0]``)
+   * - setup, FF
+     - +47.2 ps (``u_slice3/req_line[5]``)
+     - +32.1 ps
+     - +18.4 ps
+     - +367.1 ps (``u_slice0/scan_in[0]``)
+   * - setup, SS
+     - +83.5 ps (``u_slice3/req_line[5]``)
+     - +46.6 ps
+     - +25.4 ps
+     - +120.2 ps (``u_slice3/scan_in[1]``)
+
+In shift mode the setup difference at the ``scan_en`` pins is +336.6 ps at SS and +194.2 ps at FF, with
+1,272.6 ps of flat slack at least. The check fails: the largest hold difference, 25.7 ps at SS through
+``u_slice0/req_operand[3]``, is over the 24 ps margin. At that pin the ECO added hold delay in front of the
+slice (view slack at SS from 88.2 to 134.5 ps) and the difference grew from 22.4 ps; flat timing reads
++108.8 ps of hold there. Not yet tried: a larger margin, which would change the layout in front of the
+pins again, and judging the hold into the slices in the ECO with the slice's netlist and SPEF, as flat
+timing does.
