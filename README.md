@@ -25,7 +25,7 @@ is in `doc/images/lpc_top_placed.png`.
 
 ## Release 1.2
 
-Release 1.2 is commit @@COMMIT@@. Its layouts and figures come from `make signoff` in the sixth clone of
+Release 1.2 is commit 83e3c95. Its layouts and figures come from `make signoff` in the sixth clone of
 `runs/make_signoff.rst` (a clean clone that began with an empty build folder), started a third time at
 24d39f0 on the build folder of the first two starts. The slice's layout and the top's stages up to fill
 are those of release 1.1, kept by their stamps; the top's ECO, last ECO, views and GDS were made again with
