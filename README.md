@@ -187,10 +187,11 @@ Open (each measured miss is a row of `signoff/pending`):
   largest difference on the release 1.1 layout, from which the margin was taken). Flat timing reads
   +108.8 ps of hold there, and the largest difference at FF is +12.2 ps. At that pin the difference
   grew from 22.4 ps as the ECO added hold delay in front of it (its view slack at SS from 88.2 to
-  134.5 ps), so a larger margin can move the difference again. Not yet tried: a larger margin in a new ECO, or judging the
-  hold into the slices in the ECO with the slice's netlist and SPEF, as flat timing does.
-- The slice's Liberty view reads setup into every slice input 19 to 84 ps better than flat timing
-  (`runs/slice_boundary.rst`). The flow keeps no setup margin for it; flat timing checks these paths, and
+  134.5 ps), so a larger margin can move the difference again. Not yet tried: a larger margin in a new
+  ECO, or judging the hold into the slices in the ECO with the slice's netlist and SPEF, as flat timing
+  does.
+- The slice's Liberty view reads setup into every slice input 18 to 84 ps better than flat timing, and
+  337 ps better at the `scan_en` pins in shift mode (`runs/slice_boundary.rst`). The flow keeps no setup margin for it; flat timing checks these paths, and
   their least flat setup slack is +120.2 ps (func SS, `u_slice3/scan_in[1]`) in release 1.2.
 - The top's stages before the ECO (placement to fill) and the views stage's summary line still read the
   SDC before any wire has parasitics, so their port budgets count from another reference register than
